@@ -1,0 +1,461 @@
+=====================================================
+PRX interlaced PUSCH receiver: design specification
+=====================================================
+
+1 Design
+========
+
+PRX is the uplink PUSCH receiver of an NR-U small-cell baseband. It serves
+four 80 MHz sectors in turn, one slot at a time, and is built in ASAP7 with
+OpenROAD-flow-scripts at a core clock of 1.06 GHz (period 943 ps).
+
+Each 80 MHz carrier is four 20 MHz LBT subbands. At 30 kHz subcarrier
+spacing a subband holds 51 PRBs, so 612 subcarriers, and a 14-symbol slot of
+four sectors is 4 x 4 x 612 x 14 = 137,088 resource elements. The block
+accepts one element per cycle and emits one, so a four-sector slot clears in
+about 137,100 cycles.
+
+The block has two levels. The top, ``prx_top``, splits the ingress stream,
+merges the results, solves the weights and holds the AHB-Lite registers,
+memory BIST and the shared tables. Four copies of one hardened partition,
+``prx_part`` (``u_part0`` to ``u_part3``), do the per-subband work. Partition
+p serves subband p of every sector.
+
+The ports, tags, registers and the outcome of every collision are given in
+the interface specification (PRX interface specification). This document
+gives the data flow, the arithmetic, the clocks and the floorplan.
+
+2 Data flow and schedule
+========================
+
+2.1 Elements and periods
+------------------------
+
+An element is one resource element of four antennas, 16-bit I and Q each
+(128 bits). Elements arrive in subcarrier order with the four subbands
+interleaved element by element, so element n of a period belongs to subband
+n mod 4 and goes to partition n mod 4.
+
+Each slot carries two DMRS symbols and 12 data symbols. The DMRS is comb
+type 1: in a DMRS symbol the even subcarriers carry pilots (306 per subband)
+and the odd ones carry data. The weights of a sector-slot must exist before
+its data arrives, and the block has no memory for a symbol of data, so the
+upstream front end sends the pilot comb of sector-slot k+1 ahead of the data
+of sector-slot k. The stream is a sequence of periods of two kinds.
+
+The following table gives the two periods.
+
+=========  ===========  ==============================================================
+Period     Elements     Order (outermost loop first)
+=========  ===========  ==============================================================
+PILOT(k)   2,448        DMRS symbol d = 0, 1; pilot j = 0 to 305 (subcarrier 2j);
+                        subband s = 0 to 3
+DATA(k)    31,824       symbol l = 0 to 13; subcarrier sc ascending, odd ones only in
+                        the two DMRS symbols; subband s = 0 to 3
+=========  ===========  ==============================================================
+
+In steady traffic the stream is PILOT(k+1), DATA(k), PILOT(k+2), DATA(k+1)
+and so on. One sector-slot period is then 2,448 + 31,824 = 34,272 cycles.
+The DMRS symbols are at positions ``DMRS0`` and ``DMRS1`` of the slot
+(register ``CFG_SLOT``, 2 and 11 after reset). PRB b of a subband holds
+subcarriers 12b to 12b+11, so pilot j lies in PRB j / 6 at position
+q = j mod 6, and its interlace is b mod 5.
+
+2.2 Sector-slot contexts
+------------------------
+
+The block keeps two sector-slot contexts, indexed by parity. A PILOT period
+opens the context of the next parity, records its sector and its LBT outcome,
+and counts one outstanding sector-slot. A DATA period uses the oldest
+outstanding context and closes it. At most two sector-slots are outstanding.
+
+The kind of each period follows from the count of outstanding sector-slots:
+with none, a PILOT period is expected, and with two, a DATA period. With one
+outstanding, the kind bit of the first element decides. A DATA period then
+drains the pipeline: its data is equalized with its own weights and, since
+no pilots for a later slot were sent, the stream restarts with two PILOT
+periods, as after reset. So a received slot clears without waiting for a
+later one. A kind bit that disagrees with the expected kind sets
+``STATUS.SEQ_ERR`` and the expected kind is used.
+
+2.3 Work per period
+-------------------
+
+The following table gives the work done in each period.
+
+======================================================  ===========  ==========================  =====================
+Step                                                    Where        When                        Budget
+======================================================  ===========  ==========================  =====================
+LS estimate on PILOT(k+1) tones, written to the grid    partition    as PILOT(k+1) arrives       one tone per 4 cycles
+Wiener pass over the grid: smoothed channel, residual   partition    after the last pilot of     under 1,500 cycles
+covariance and mean channel per PRB                                  PILOT(k+1)
+Weight solve for the PRBs of k+1                        top          after every pass of k+1     150 cycles per PRB
+Weight application to DATA(k)                           partition    as DATA(k) arrives          20-cycle latency
+======================================================  ===========  ==========================  =====================
+
+Weights and covariances are double-buffered by parity. The grid's pilot
+region is single-buffered, so the first element of a PILOT period is held
+until the previous pass has finished. The first element of a DATA period is
+held until every PRB of its sector-slot has been written or skipped. Both
+stalls occur only after a reset or a drain. After reset the stream is
+PILOT(0), PILOT(1), DATA(0).
+
+2.4 LBT outcome
+---------------
+
+A 4-bit LBT outcome per sector-slot arrives on the LBT port. Bit s set means
+that subband s failed. The block holds one pending outcome. The first element
+of every PILOT period is held until an outcome is pending, and the outcome is
+taken into the new context with that element. An outcome whose sector
+differs from the period's sets ``STATUS.LBT_ERR`` and is used all the same.
+
+A failed subband is an erasure. Its partition writes no LS estimates and
+skips its pass, the solver skips its PRBs, and every element of the subband
+in that sector-slot (PILOT and DATA) leaves with the erasure flag set and
+zero I, Q and SINR. Interpolation never reaches across a PRB edge, so never
+across a subband edge.
+
+3 Arithmetic
+============
+
+Every value is a two's complement integer. The following functions are used.
+
+=================  ==============================================================
+Function           Definition
+=================  ==============================================================
+sat(x, n)          x limited to the range -2^(n-1) to 2^(n-1)-1
+usat(x, n)         x limited to the range 0 to 2^n - 1
+rsh(x, s)          floor((x + 2^(s-1)) / 2^s) for s > 0, and x for s = 0
+floor2(x)          floor(x / 2)
+blen(x)            number of bits of x > 0 (blen(1) = 1)
+recip(x)           for x >= 1: n = blen(x) - 1, xn = x * 2^(15-n) for n <= 15,
+                   else floor(x / 2^(n-15)); q = floor(2^31 / xn).
+                   Returns (q, n), and 1/x is about q * 2^-(16+n)
+=================  ==============================================================
+
+A complex product is exact: (a + jb)(c + jd) = (ac - bd) + j(ad + bc).
+Functions on a complex value act on I and Q separately. The bit widths below
+are those of the values after each step, and the hardware must give the same
+integers whatever structure it uses.
+
+3.1 LS estimate
+---------------
+
+For a pilot element with received value y_a on antenna a and pilot sign bits
+(u0, u1) from the element's tag, let sI = 1 - 2 u0 and sQ = 1 - 2 u1. The LS
+estimate is ``h_ls = sat(floor2(y * conj(sI + j sQ)), 16)`` on each antenna:
+
+* I: sat(floor2(sI yI + sQ yQ), 16)
+* Q: sat(floor2(sI yQ - sQ yI), 16)
+
+It is written to grid address 306 d + j.
+
+3.2 Wiener pass
+---------------
+
+The pass runs over PRB b = 0 to 50, then DMRS symbol d = 0, 1, then position
+q = 0 to 5. With T = ``TAPS`` (4; 3 to 5 allowed) the window of pilot
+position q starts at s(q) = min(max(q - floor((T-1)/2), 0), 6 - T) within
+the PRB. The coefficients c[q][t] are complex 12-bit values (1.0 = 1024)
+loaded from the Wiener table before the pass. For each antenna:
+
+* h_s = sat(rsh(sum over t < T of c[q][t] * h_ls(306 d + 6 b + s(q) + t), 10), 16)
+* r = sat(h_ls - h_s, 16), where h_ls is that of the pilot itself
+
+Over the 12 tones of PRB b the pass accumulates, exactly,
+S_ab = sum of r_a * conj(r_b) for a <= b, and M_a = sum of h_s,a. At the end
+of the PRB it writes:
+
+* the covariance C, 16 values: C_aa = sat(rsh(Re S_aa, COV_SHIFT), 16) for
+  a = 0 to 3, then Re and Im of sat(rsh(S_ab, COV_SHIFT), 16) for
+  (a, b) = (0,1), (0,2), (0,3), (1,2), (1,3), (2,3);
+* the mean channel m_a = sat(rsh(M_a * 2731, 15), 16), which is M_a / 12.
+
+COV_SHIFT is ``CFG_SLOT.COV_SHIFT`` (4 after reset). Re S_ab = rIa rIb +
+rQa rQb and Im S_ab = rQa rIb - rIa rQb.
+
+3.3 Weight solve
+----------------
+
+The solver computes unbiased MMSE-IRC weights w = A^-1 h / (h^H A^-1 h) for
+the Hermitian matrix A built from C (A_ba = conj(A_ab)) and the mean channel
+h, by Gaussian elimination on A and back substitution. The steps are exact
+as written, in this order.
+
+1. Normalize A. Let dmax = max(C_00 .. C_33). nA = 14 if dmax <= 0, else
+   nA = max(0, 15 - blen(dmax)). Every element of the upper triangle is
+   A_ij = sat(C_ij * 2^nA, 20), and then A_ii = A_ii + 16 (Im A_ii = 0).
+2. Normalize h. Let hmax be the largest |I| or |Q| of the four components.
+   nh = 14 if hmax = 0, else nh = min(14, max(0, 15 - blen(hmax))).
+   b0_a = sat(h_a * 2^nh, 16), and b_a = b0_a.
+3. Eliminate, for j = 0 to 3: piv = max(Re A_jj, 1), (q_j, n_j) = recip(piv),
+   P_j = (q_j, n_j). For each i = j+1 to 3:
+
+   * f = sat(rsh(conj(A_ji) * q_j, n_j), 24)
+   * for k = i to 3: A_ik = sat(A_ik - rsh(f * A_jk, 16), 20); then Im A_ii = 0
+   * b_i = sat(b_i - rsh(f * b_j, 16), 20)
+
+   Here A_ji (j < i) is an upper-triangle element, and A_jk is too, since
+   k >= i > j.
+4. Back-substitute, for i = 3 down to 0: s = b_i, then for k = i+1 to 3,
+   s = sat(s - rsh(A_ik * u_k, 16), 26); u_i = sat(rsh(s * q_i, n_i), 24).
+5. Gain: g = sum over a of (Re b0_a Re u_a + Im b0_a Im u_a); g = max(g, 1).
+6. Weights: (qg, ng) = recip(g) and e = ng - 10. For each antenna,
+   W_a = sat(rsh(u_a * qg, e), 14) for e > 0, and sat(u_a * qg * 2^(-e), 14)
+   otherwise. The weight exponent is E = nh.
+7. SINR: t = 12 + 2 nh - nA. SINR = usat(floor(g / 2^t), 12) for t >= 0, and
+   usat(g * 2^(-t), 12) otherwise. SINR is h^H C^-1 h with four fraction bits.
+
+An erased PRB is not solved, and its weight word keeps its old value.
+
+3.4 Equalization
+----------------
+
+A data element y of PRB b in a subband that is not erased is equalized with
+the weights (W, E, SINR) of its PRB and sector-slot:
+
+* x = sat(rsh(sum over a of conj(W_a) * y_a, 14 - E), 16)
+
+x is the transmitted symbol with 1.0 = 4096 per axis, so a QPSK symbol of
+unit-amplitude axes comes out near +-4096 on each. The element leaves with
+I = Re x, Q = Im x and its PRB's SINR. A pilot element leaves as a reference
+element and an erased one as an erasure, each with I, Q and SINR zero.
+
+4 Memories
+==========
+
+Every SRAM sits behind a wrapper that adds the BIST multiplexer and holds
+chip enable low in scan shift. The kit's fakeram views are used. Each has a
+single read-write port, pins on one long edge on M4, a typical-only Liberty
+view (10% derate applies) and no GDS, so figures that rest on them are
+estimates. Read data is registered by the macro at the clock edge that takes
+the address. The project has its own behavioural models of all four macros.
+
+The following table lists the 27 macros.
+
+============================  ================  ============  ===  ===  =====  ========
+Role                          Macro             Size (um)     Per  Top  Total  IR power
+============================  ================  ============  ===  ===  =====  ========
+Channel grid                  fakeram_256x128   16.72 x 84.0  3    0    12     4.0 mW
+Covariance, parity 0 and 1    fakeram7_64x256   33.25 x 46.8  2    0    8      3.5 mW
+Weights                       fakeram7_64x256   33.25 x 46.8  1    0    4      3.5 mW
+Wiener coefficients           fakeram_256x64    16.72 x 42.0  0    2    2      2.0 mW
+User and interlace table      fakeram7_128x64   16.72 x 21.6  0    1    1      1.5 mW
+============================  ================  ============  ===  ===  =====  ========
+
+The following table gives the address map of each memory.
+
+==================  ==============================================  ====================================
+Memory              Address                                         Word
+==================  ==============================================  ====================================
+Grid (3 banks)      306 d + j: LS estimate of pilot j, symbol d;    antenna a: I [32a+15:32a],
+                    612 + 51 p + b: mean channel of PRB b, parity p Q [32a+31:32a+16]
+                    bank = address[9:8], row = address[7:0]
+Covariance p        b                                               value i (section 3.2) at [16i+15:16i]
+Weights             32 p + b/2; PRB b even in [127:0], odd in       per PRB: W_a I [28a+13:28a], Q
+                    [255:128]                                       [28a+27:28a+14], E [115:112],
+                                                                    SINR [127:116]
+Wiener table 0, 1   32 profile + q (q = 0 to 5)                     tap t: Re [24t+11:24t], Im
+                                                                    [24t+23:24t+12] of the 128-bit
+                                                                    pair {table 1, table 0}
+User table          32 sector + 8 subband + interlace               user identifier [7:0], rest reserved
+==================  ==============================================  ====================================
+
+A grid read, bank select included, is registered in the cycle that reads
+it. The weight memory has no write mask, so a write-back reads the word in a
+free cycle, merges the new PRB and writes the word in the next free cycle.
+An element's weight read has priority, and elements reach a partition at most
+once in four cycles.
+
+5 Units
+=======
+
+The following table lists the units, their level and their estimated size.
+The interpolator is the sizing unit. It processes two antennas per cycle, so
+an output tone takes two cycles and the pass over 612 tones takes 1,224
+cycles for any tap count. Each tap adds two complex 16 x 12 multipliers.
+
+================  =========  ==================================================================  ========
+Unit              Level      Function                                                            Estimate
+================  =========  ==================================================================  ========
+``prx_ingress``   top        AXI4-Stream slave, period framing, tags, split to four partitions   1,200
+``prx_coef``      top        Wiener table read onto the coefficient bus at each PILOT start      400
+``prx_solver``    top        serial 4x4 Hermitian solve, weights and SINR                        7,000
+``prx_egress``    top        merge of four partitions, egress FIFO of 32 elements, credits       3,000
+``prx_regs``      top        AHB-Lite slave on ``hclk``, configuration, handshake to the core    2,000
+``prx_core_regs`` top        core side of the handshake, status, table access                    500
+``prx_mbist``     top        March C- controller for all 27 memories                             1,200
+``prx_thru``      top        two register stages of the through-bus                              600
+``prx_test``      top        five-phase shift clock generator, clock muxes, reset synchronizer  200
+``prx_ls``        partition  LS estimate with the pilot signs from the tag                       1,500
+``prx_interp``    partition  TAPS-tap complex FIR over the PRB's pilots, two antennas a cycle    14,000
+``prx_cov``       partition  residual outer products, per-PRB accumulation, mean channel         6,500
+``prx_equalize``  partition  weight read, four complex multiply-accumulates, output format       3,500
+``prx_pctrl``     partition  pass schedule, memory arbitration, solver port, BIST collar         2,500
+================  =========  ==================================================================  ========
+
+Multipliers are pipelined for the clock. A 16 x 16 product at the slow corner
+takes about 600 ps, so a product and its accumulation take two stages.
+
+The latency from ingress to egress for an element whose weights are ready is
+17 cycles: ingress edge register, channel register, splitter, partition input,
+weight read (2), multiply and accumulate (6), output format, partition output,
+merge, FIFO and egress edge register. The limit is 20.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The following table gives the clocks. Their names are fixed.
+
+==================  ==============  ========  =================  ================  ==========
+Clock               Source          Period    Setup uncertainty  Hold uncertainty  Modes
+==================  ==============  ========  =================  ================  ==========
+``clk``             port ``clk``    943 ps    30 ps              8 ps              all
+``hclk``            port ``hclk``   2.5 ns    75 ps              8 ps              all
+``tclk``            port ``tclk``   2.0 ns    300 ps             8 ps              all
+``sclk0``-``sclk4`` ``prx_test``    10 ns     300 ps             8 ps              all
+==================  ==============  ========  =================  ================  ==========
+
+``clk`` and ``hclk`` are asynchronous to each other and to the test clocks.
+``tclk`` runs a five-state ring counter. ``sclk`` n is the output of a
+register that rises at 2n ns in each 10 ns period and stays high for 4 ns.
+Group n (``sclk`` n) clocks partition ``u_part`` n for n = 0 to 3, and group 4
+clocks every register of the top. A clock multiplexer wrapper in the spine,
+one per partition and one per top domain (``clk`` and ``hclk``), selects the
+shift clock when ``test_mode`` is high. ``sclk4`` leaves the block on the port
+``scan_clk_out``, so that the tester knows its phase.
+
+Each partition has one clock port, ``clk``. Its own constraints name the clock
+on it ``clk`` (943 ps) in func and mbist, and ``sclk`` (10 ns) in shift and
+capture.
+
+6.2 Resets
+----------
+
+Every register uses a synchronous reset, or none, so that every flip-flop can
+become a scan flip-flop. ``rst_n`` is synchronized on ``clk`` by three stages.
+``s_axis_tready`` and ``lbt_ready`` fall with the second stage, one cycle
+before the core logic enters reset with the third, so that only the second
+stage reads the first. They rise again only after the core has left reset and
+its configuration copy has been reloaded (section 6.3). The partitions get a
+registered copy of the core reset.
+
+``ahb_hresetn`` is the AHB system reset, released synchronously to ``hclk``
+by the fabric, so ``prx_regs`` uses it directly as a synchronous input and
+takes an address phase in the first cycle after it. In scan test the reset
+pin reaches the registers directly (``test_mode`` bypasses the synchronizer).
+
+6.3 Each reset alone
+--------------------
+
+A core reset (``rst_n``) clears the datapath, the contexts, the pending LBT
+outcome and the core's copy of the configuration. While it lasts,
+``s_axis_tready``, ``lbt_ready`` and ``m_axis_tvalid`` are low and AHB
+accesses to core-side registers and tables end with an ERROR response.
+Elements and outputs in flight are lost. After it, the core asks the fabric
+for its configuration, and the fabric sends it over the handshake. The ready
+outputs rise once the copy is loaded. The stream then starts again with
+PILOT, PILOT, DATA.
+
+A fabric reset (``ahb_hresetn``) clears the configuration registers to their
+reset values and ends an AHB access in flight. The core keeps its copy of
+the configuration and the stream continues. The registers read their reset
+values until software writes them again, and each write is sent to the core.
+
+The handshake between the fabric and the core is a four-phase level
+handshake. A core reset, synchronized into ``hclk``, clears the fabric's
+request. A fabric reset clears the core's acknowledge. The fabric returns
+ERROR only after the acknowledge has fallen. An access caught by either reset
+ends with ERROR and may or may not have taken effect, except that a read
+whose acknowledge had already reached the fabric ends with OKAY and its
+correct data. The core's read data register has no reset for that reason.
+
+6.4 Modes
+---------
+
+The following table gives the four modes and the static inputs that set
+them.
+
+=======  =============  =============================  ==============  ===========================
+Mode     ``test_mode``  ``scan_en``                    ``mbist_mode``  Clocks at the registers
+=======  =============  =============================  ==============  ===========================
+func     0              0                              0               ``clk``, ``hclk``
+shift    1              1 at the retimed enables       0               ``sclk0`` to ``sclk4``
+capture  1              0 at the retimed enables       0               ``sclk0`` to ``sclk4``
+mbist    0              0                              1               ``clk``, ``hclk``
+=======  =============  =============================  ==============  ===========================
+
+Capture is a slow-speed capture on the same staggered clocks. ``scan_en`` is
+registered on ``sclk4`` and again on each group's own clock, and each group's
+scan enables and clock-gate test enables come from its own copy. These
+registers are kept out of the chains. The pin path has 5.7 ns, and each
+crossing from group 4 has at least 2 ns. The tester changes ``scan_en`` two
+shift cycles ahead of a capture. In mbist mode the BIST controller owns every
+SRAM port and runs at the core clock. BIST is started and read through AHB
+registers.
+
+7 Floorplan
+===========
+
+The outline is a rectangle. The top's own region is a north-south spine in
+the middle of the die, about 25 um wide, holding the top's logic and its
+three SRAMs. The partitions sit on either side: ``u_part0`` north-west (R0),
+``u_part1`` south-west (MX), ``u_part2`` north-east (MY) and ``u_part3``
+south-east (R180), so that every partition's pins face the spine. Every gap
+between a partition and the spine, another partition or the die edge is a
+channel at most 12 um wide. A west channel between ``u_part0`` and
+``u_part1`` carries the ingress from the west edge to the spine, and an east
+channel between ``u_part2`` and ``u_part3`` carries the egress to the east
+edge. The first ingress register and the last egress register sit at the die
+edge, and the bus crosses its channel in a full cycle.
+
+The six macros of a partition need 392 um of pin edge facing standard cells,
+more than two edges of a 150 um partition give. They use three edges, or
+pairs whose pin edges face a shared logic strip, with no rotation. The grid
+banks sit nearest the interpolator, and the weight memory nearest the pins of
+``in_`` and ``out_``. Partition pins are on M4 and M6 along the spine edge,
+grouped by interface: ``in_``, ``out_`` and ``coef_`` near the die's centre
+line, ``slv_`` and ``wb_`` next, ``bist_`` and scan last. The through-bus
+runs on M7 from the north edge to the south edge, with stage 1 within 30 um
+of the north pins and stage 2 within 30 um of the south pins. The top's SRAMs
+are at the north end of the spine, near ``prx_regs`` and ``prx_solver``, and
+the splitter and merge at its centre. Partitions route on M1 to M6, the top
+on M1 to M7, and M8 and M9 carry only power. The outline is set at RTL freeze
+from the synthesized area, so that cells and macros over the core are 53%.
+
+8 Power
+=======
+
+VDD and VSS bumps lie on a 50 um array over the whole block, alternating in
+a checkerboard, so each rail's nearest bumps are 70.7 um apart. Each bump is
+modelled as the points on the M9 straps within a 25 um land at its centre.
+The partition's grid is M1 and M2 rails with M5 and M6 straps, and its supply
+pins are its M6 straps. The top adds M7 straps, which also join the
+partitions' M6 pins, and M8 and M9 meshes to the bumps.
+
+The static drop limit is 3% of VDD per rail at 1.25 times the workload's
+power, shared between the levels because their drops add. At 1.0 times power
+the limits are 0.4% from a partition's pins to its cells and 2.0% from the
+bumps to the partition pins and the top's cells. SRAM power for IR is the
+per-macro figure of section 4, and a tenth of it in shift.
+
+9 Test
+======
+
+Scan inserts SDFH flip-flops after floorplan and stitches by placement after
+global placement. There are 16 chains. Chain i starts at ``scan_in[i]``, runs
+through about 190 top flip-flops (group 4), enters partition i/4 at its
+``scan_in[i mod 4]``, runs through about 1,150 flip-flops there (group i/4)
+and leaves at ``scan_out[i]``. Every group crossing goes from group 4 (rising
+at 8 ns) to an earlier group, so the receiver captures before the sender
+launches, with at least 2 ns of setup and of hold, and no lockup latch is
+needed. SDFH has only QN, so chains invert. ``scan_out`` is gated by
+``test_mode``.
+
+Memory BIST runs March C- on all 27 memories at 1.06 GHz, over addresses 0
+to 255, each memory taking part only below its depth. The sequence is: up
+w0; up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up r0. It takes
+2,560 operations.

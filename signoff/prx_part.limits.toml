@@ -1,0 +1,33 @@
+# PRX partition: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 56000
+
+[limits]
+ir_drop_pct = 0.4
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "mbist"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "sclk"
+modes = ["shift", "capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+[[timing.clock]]
+name = "*"
+modes = ["func", "shift", "capture", "mbist"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.030]
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeram_256x128 = 4.0
+fakeram7_64x256 = 3.5
