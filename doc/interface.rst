@@ -91,7 +91,7 @@ Bits      Name        Meaning
 ========  ==========  ===================================================================
 [15:0]    ``i``       equalized I, 4096 = 1.0
 [31:16]   ``q``       equalized Q
-[43:32]   ``sinr``    SINR of the PRB, h^H C^-1 h with four fraction bits
+[43:32]   ``sinr``    SINR of the PRB, floating-point code (design specification, 3.3)
 [45:44]   ``band``    subband
 [47:46]   ``sector``  sector
 [55:48]   ``user``    user identifier from the user table
@@ -136,7 +136,8 @@ Port                Dir  Width   Function
 ``in_tag``          in   24      element tag, shared by all partitions (table below)
 ``coef_load``       in   1       load strobe for this partition
 ``coef_addr``       in   3       position q
-``coef_data``       in   24 T    T complex taps, tap t: Re [24t+11:24t], Im [24t+23:24t+12]
+``coef_data``       in   24 T    T complex taps, tap t: Re [24t+11:24t], Im [24t+23:24t+12];
+                                at ``coef_addr`` 7, COV_SHIFT of the sector-slot in [3:0]
 ``out_valid``       out  1       result, a fixed number of cycles after ``in_valid``
 ``out_data``        out  44      I [15:0], Q [31:16], SINR [43:32]
 ``slv_req``         in   1       solver read request, one cycle
@@ -194,7 +195,7 @@ Address          Name    Side    Fields
 ===============  ======  ======  ==========================================================================
 0x0000           ID      fabric  RO, 0x5052_5801
 0x0004           CFG_PROFILE fabric  RW, Wiener profile of sector s at [8s+4:8s], reset 0
-0x0008           CFG_SLOT    fabric  RW, DMRS0 [3:0] reset 2, DMRS1 [7:4] reset 11, COV_SHIFT [11:8] reset 4
+0x0008           CFG_SLOT    fabric  RW, DMRS0 [3:0] reset 2, DMRS1 [7:4] reset 11, COV_SHIFT [11:8] reset 10
 0x000C           CFG_STATE   fabric  RO, [0] a configuration transfer is pending, [1] the core copy is loaded
 0x0100           STATUS  core    [0] SEQ_ERR, [1] FRAME_ERR, [2] LBT_ERR; sticky, write 1 to clear
 0x0104           BIST_CTRL   core    W, [0] start (mbist mode only)

@@ -171,7 +171,8 @@ of the PRB it writes:
   (a, b) = (0,1), (0,2), (0,3), (1,2), (1,3), (2,3);
 * the mean channel m_a = sat(rsh(M_a * 2731, 15), 16), which is M_a / 12.
 
-COV_SHIFT is ``CFG_SLOT.COV_SHIFT`` (4 after reset). Re S_ab = rIa rIb +
+COV_SHIFT is ``CFG_SLOT.COV_SHIFT`` (10 after reset), taken into the sector-slot's
+context at its PILOT period start. Re S_ab = rIa rIb +
 rQa rQb and Im S_ab = rQa rIb - rIa rQb.
 
 3.3 Weight solve
@@ -203,8 +204,12 @@ as written, in this order.
 6. Weights: (qg, ng) = recip(g) and e = ng - 10. For each antenna,
    W_a = sat(rsh(u_a * qg, e), 14) for e > 0, and sat(u_a * qg * 2^(-e), 14)
    otherwise. The weight exponent is E = nh.
-7. SINR: t = 12 + 2 nh - nA. SINR = usat(floor(g / 2^t), 12) for t >= 0, and
-   usat(g * 2^(-t), 12) otherwise. SINR is h^H C^-1 h with four fraction bits.
+7. SINR: with COV_SHIFT of the sector-slot, s = 12 + 2 nh + COV_SHIFT - nA
+   and V = floor(12 g / 2^s) for s >= 0, or 12 g * 2^(-s) otherwise. V is the
+   SINR per resource element in sixteenths, since C holds the 12-tone sum
+   scaled by 2^-COV_SHIFT. The 12-bit code is SINR = V for V < 256.
+   Otherwise x = blen(V) - 8 and SINR = 256 x + floor(V / 2^x), or 4095 for
+   x > 15. The code is monotonic and covers 0 to 57 dB.
 
 An erased PRB is not solved, and its weight word keeps its old value.
 

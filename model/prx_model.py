@@ -59,7 +59,7 @@ USER_END = 0x2400
 
 ID_VALUE = 0x50525801
 CFG_PROFILE_RESET = 0x00000000
-CFG_SLOT_RESET = (4 << 8) | (11 << 4) | 2
+CFG_SLOT_RESET = (10 << 8) | (11 << 4) | 2
 
 SEQ_ERR = 1
 FRAME_ERR = 2
@@ -222,8 +222,20 @@ def wiener_pass(grid, coef, cov_shift, taps=None, trace=None):
 # ----------------------------------------------------------------------------
 # Weight solve
 # ----------------------------------------------------------------------------
-def solve(C, h, trace=None):
-    """C: 16 covariance values; h: four (I, Q). Returns (W, E, SINR).
+def sinr_code(gain, shift):
+    """Floating-point SINR code of gain / 2^shift, in sixteenths."""
+    value = gain >> shift if shift >= 0 else gain << -shift
+    if value < 256:
+        return value
+    exponent = blen(value) - 8
+    if exponent > 15:
+        return 4095
+    return 256 * exponent + (value >> exponent)
+
+
+def solve(C, h, cov_shift, trace=None):
+    """C: 16 covariance values; h: four (I, Q); cov_shift: the COV_SHIFT
+    that scaled C. Returns (W, E, SINR).
 
     trace, when a dict, counts the solves in which each step saturated.
     """
@@ -294,14 +306,7 @@ def solve(C, h, trace=None):
             W.append((sat_t(u_re * q_g * (1 << -e), 14, "W"), sat_t(u_im * q_g * (1 << -e), 14, "W")))
 
     # SINR
-    t = 12 + 2 * n_h - n_a
-    if t >= 0:
-        value = g >> t
-    else:
-        value = g << -t
-    sinr = usat(value, 12)
-    if sinr != value:
-        hits.add("SINR")
+    sinr = sinr_code(12 * g, 12 + 2 * n_h + cov_shift - n_a)
     if trace is not None:
         for key in hits:
             trace[key] = trace.get(key, 0) + 1
@@ -679,7 +684,7 @@ class PrxModel:
                 covs, means = wiener_pass(ctx.grid[s], self.coef, ctx.cov_shift, self.taps, self.trace)
                 ctx.cov[s] = covs
                 ctx.mean[s] = means
-                ctx.weights[s] = [solve(covs[b], means[b], self.trace) for b in range(PRBS)]
+                ctx.weights[s] = [solve(covs[b], means[b], ctx.cov_shift, self.trace) for b in range(PRBS)]
         else:
             self.contexts.pop(0)
             self.slot_count += 1

@@ -19,7 +19,7 @@ SOLVE_TOLERANCE = 0.01
 
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Float reference and short cases
 # ----------------------------------------------------------------------------
 def float_weights(C, h):
     """Unbiased MMSE-IRC weights and h^H C^-1 h in floating point."""
@@ -56,10 +56,17 @@ def random_problem(rng):
 
 def solve_error(C, h, h_reference=None):
     """Relative weight error and SINR of solve() against the float reference."""
-    W, E, sinr = pm.solve(C, h)
+    W, E, sinr = pm.solve(C, h, 0)
     w, gain = float_weights(C, h if h_reference is None else h_reference)
     fixed = np.array([complex(i, q) for i, q in W]) / 2.0 ** (26 - E)
-    return np.linalg.norm(fixed - w) / np.linalg.norm(w), sinr, 16 * gain
+    return np.linalg.norm(fixed - w) / np.linalg.norm(w), sinr_value(sinr), 16 * 12 * gain
+
+
+def sinr_value(code):
+    """Sixteenths of SINR from the floating-point code."""
+    if code < 256:
+        return code
+    return (code & 255) << (code >> 8)
 
 
 def decode(case):
@@ -100,8 +107,7 @@ def test_solve_against_float():
         C, h = random_problem(rng)
         error, sinr, reference = solve_error(C, h)
         worst = max(worst, error)
-        if reference < 4000:
-            assert abs(sinr - reference) <= 1 + 0.01 * reference, (sinr, reference)
+        assert abs(sinr - reference) <= 1 + 0.01 * reference, (sinr, reference)
     assert worst < SOLVE_TOLERANCE, worst
 
 

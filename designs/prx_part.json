@@ -1,0 +1,60 @@
+{
+  "top": "prx_part",
+  "files": [
+    "rtl/lib/prx_pkg.sv",
+    "rtl/lib/prx_clock_buf.sv",
+    "rtl/lib/prx_clock_gate.sv",
+    "rtl/lib/prx_clock_mux.sv",
+    "rtl/lib/prx_sram_128x64.sv",
+    "rtl/lib/prx_sram_256x128.sv",
+    "rtl/lib/prx_sram_256x64.sv",
+    "rtl/lib/prx_sram_64x256.sv",
+    "rtl/lib/prx_sync.sv"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "prx_tb",
+    "files": [],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "flow": {
+    "config": "flow/prx_part/config.mk",
+    "sdc": [
+      "constraints/prx_part_func.sdc"
+    ]
+  },
+  "inc": [],
+  "spec": "doc/plan.rst",
+  "model": "model/prx_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

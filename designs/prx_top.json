@@ -1,0 +1,89 @@
+{
+  "top": "prx_top",
+  "files": [
+    "rtl/lib/prx_pkg.sv",
+    "rtl/lib/prx_clock_buf.sv",
+    "rtl/lib/prx_clock_gate.sv",
+    "rtl/lib/prx_clock_mux.sv",
+    "rtl/lib/prx_sram_128x64.sv",
+    "rtl/lib/prx_sram_256x128.sv",
+    "rtl/lib/prx_sram_256x64.sv",
+    "rtl/lib/prx_sram_64x256.sv",
+    "rtl/lib/prx_sync.sv"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "tclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "prx_tb",
+    "files": [],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=lbt",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=ahb",
+      "+test=mbist",
+      "+test=mbist_fault +sram_stuck",
+      "+test=drain",
+      "+test=config",
+      "+test=errors"
+    ]
+  },
+  "flow": {
+    "config": "flow/prx_top/config.mk",
+    "sdc": [
+      "constraints/prx_top_func.sdc"
+    ]
+  },
+  "inc": [],
+  "spec": "doc/plan.rst",
+  "model": "model/prx_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "goal": {
+    "figure": "bench_slot_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,44 @@
+# ============================================================================
+# prx_part.toml : sign-off configuration of the partition
+# ============================================================================
+include = "signoff/prx_part.limits.toml"
+design  = "designs/prx_part.json"
+patience = 2
+
+[files]
+synth = "build/flow/prx_part/results/asap7/prx_part/base/1_synth.v"
+odb   = "build/flow/prx_part/results/asap7/prx_part/base/6_final.odb"
+gds   = "build/flow/prx_part/results/asap7/prx_part/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/prx_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/prx_part_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/prx_part_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/prx_part_mbist.sdc"]
+
+# Macros
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.v"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are inserted after floorplan and stitched after global placement"

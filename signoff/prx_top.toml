@@ -1,0 +1,52 @@
+# ============================================================================
+# prx_top.toml : sign-off configuration of the top level
+# ============================================================================
+include = "signoff/prx_top.limits.toml"
+design  = "designs/prx_top.json"
+patience = 4
+
+[files]
+synth = "build/flow/prx_top/results/asap7/prx_top/base/1_synth.v"
+odb   = "build/flow/prx_top/results/asap7/prx_top/base/6_final.odb"
+gds   = "build/flow/prx_top/results/asap7/prx_top/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/prx_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/prx_top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/prx_top_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/prx_top_mbist.sdc"]
+
+# Macros
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.v"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are inserted after floorplan and stitched after global placement"
