@@ -27,6 +27,14 @@ sdc  = ["constraints/prx_part_capture.sdc"]
 name = "mbist"
 sdc  = ["constraints/prx_part_mbist.sdc"]
 
+# Port budgets: 45% of the period on each side of a boundary path
+[[timing.port]]
+name       = "*"
+input_pct  = [0, 45]
+output_pct = [0, 45]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 10
+
 # Macros
 [[macro]]
 name  = "fakeram_256x128"

@@ -44,6 +44,10 @@ model = ["rtl/macros/fakeram_256x128.v"]
 name  = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.v"]
 
+# Hardened partition
+[[macro]]
+name = "prx_part"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

@@ -126,14 +126,16 @@ module prx_test (
   always_ff @(posedge clk_core)
     reset_stage3_q <= reset_stage2;
 
+  // In scan test the pin is registered on the group-4 clock before it reaches
+  // the partitions, so that it crosses the stagger like the scan enable
   always_ff @(posedge clk_core)
-    part_reset_q <= reset_stage3_q;
+    part_reset_q <= test_mode ? rst_n : reset_stage3_q;
 
   // The ready outputs drop with stage 2, one cycle ahead of the core logic,
   // so that no transfer is taken at the edge where the core enters reset
   assign ready_rst_n = test_mode ? rst_n : reset_stage2;
   assign core_rst_n  = test_mode ? rst_n : reset_stage3_q;
-  assign part_rst_n  = test_mode ? rst_n : part_reset_q;
+  assign part_rst_n  = part_reset_q;
 
   // ==========================================================================
   // Scan enable and scan outputs

@@ -1,0 +1,25 @@
+# ============================================================================
+# prx_top_flow.sdc : prx_top constraints for implementation
+# ============================================================================
+
+# One SDC for all four modes. test_mode, mbist_mode and scan_en are left free,
+# so that repair sees the functional, BIST and shift paths together and shift
+# paths get hold buffers. The two straps have no input delay, since they are
+# set before a test and never change during it.
+
+# Sibling files are found next to this one, or under PRX_ROOT where a flow
+# reads a copy of this file from its results folder.
+set constraints [file dirname [info script]]
+if {![file exists $constraints/prx_names.tcl]} {
+    set constraints $::env(PRX_ROOT)/constraints
+}
+source $constraints/prx_top_clocks.sdc
+
+# Clock multiplexers
+# Behind each multiplexer a register sees either clk or hclk, or its group's
+# sclk, never both at once.
+set_clock_groups -logically_exclusive -group {clk hclk} -group {sclk0 sclk1 sclk2 sclk3 sclk4}
+
+source $constraints/prx_top_ports.sdc
+source $constraints/prx_top_mission.sdc
+source $constraints/prx_top_test.sdc
