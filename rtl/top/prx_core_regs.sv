@@ -61,7 +61,8 @@ module prx_core_regs (
 );
 
   // Request address is haddr[13:2]: [11:10] selects registers (0), the
-  // Wiener tables (1) or the user table (2)
+  // Wiener tables (1) or the user table (2). On a configuration transfer
+  // [1:0] instead selects CFG_PROFILE ([0]) and CFG_SLOT ([1]).
 
   localparam logic [2:0] STATE_IDLE    = 3'd0;
   localparam logic [2:0] STATE_EXECUTE = 3'd1;
@@ -80,6 +81,8 @@ module prx_core_regs (
   logic        write_q;
   logic        config_q;
   logic        loaded_q;
+  logic        config_profile;
+  logic        config_slot;
   logic [19:0] copy_profile_q;
   logic [11:0] copy_slot_q;
   logic [7:0]  work_dmrs_q;
@@ -153,7 +156,8 @@ module prx_core_regs (
 
   // A request still high from before either reset is not served, since its
   // access has already been reported as failed; a configuration transfer
-  // carries the fabric's current values, so it is served in any case
+  // carries the fabric's current values of its registers, so it is served
+  // in any case
   always_ff @(posedge clk)
     if (!rst_n || !fabric_up)
       armed_q <= 1'b0;
@@ -271,16 +275,29 @@ module prx_core_regs (
   // Configuration copy
   // ==========================================================================
 
+  // Each transfer updates only the registers it selects. The copy counts
+  // as loaded once a transfer has carried both, which the fabric sends
+  // whenever it sees the copy unloaded.
+  assign config_profile = (state_q == STATE_EXECUTE) & config_q & addr_q[0];
+  assign config_slot    = (state_q == STATE_EXECUTE) & config_q & addr_q[1];
+
   always_ff @(posedge clk)
-    if (!rst_n) begin
-      loaded_q       <= 1'b0;
+    if (!rst_n)
+      loaded_q <= 1'b0;
+    else if (config_profile && config_slot)
+      loaded_q <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
       copy_profile_q <= 20'd0;
-      copy_slot_q    <= 12'd0;
-    end else if (state_q == STATE_EXECUTE && config_q) begin
-      loaded_q       <= 1'b1;
+    else if (config_profile)
       copy_profile_q <= wdata_q[19:0];
-      copy_slot_q    <= wdata_q[31:20];
-    end
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      copy_slot_q <= 12'd0;
+    else if (config_slot)
+      copy_slot_q <= wdata_q[31:20];
 
   // Taken into the working configuration with the first element of a period
   always_ff @(posedge clk)

@@ -68,7 +68,9 @@ module prx_regs (
 
   logic [19:0] profile_q;
   logic [11:0] slot_q;
-  logic        config_pending_q;
+  logic [1:0]  config_pending_q;
+  logic [1:0]  config_write;
+  logic [1:0]  config_send;
 
   logic        req_q;
   logic        req_config_q;
@@ -191,7 +193,10 @@ module prx_regs (
             access_q <= ACCESS_ABORT;
         end
         ACCESS_DONE: begin
-          access_q <= ACCESS_IDLE;
+          if (core_take)
+            access_q <= ACCESS_WAIT;
+          else
+            access_q <= ACCESS_IDLE;
         end
         ACCESS_ABORT: begin
           if (!ack)
@@ -229,16 +234,24 @@ module prx_regs (
       slot_q <= ahb_hwdata[11:0];
     end
 
-  // Sent after every write, and again whenever the core has lost its copy
+  // Pending transfers, [0] CFG_PROFILE and [1] CFG_SLOT. A write sends its
+  // own register only, because after a fabric reset the core copy of the
+  // other one is still valid and must be kept.
+  assign config_write = {fabric_write_q & (fabric_reg_q == REG_SLOT),
+                         fabric_write_q & (fabric_reg_q == REG_PROFILE)};
+
   always_ff @(posedge hclk)
     if (!ahb_hresetn)
-      config_pending_q <= 1'b0;
-    else if (fabric_write_q && (fabric_reg_q == REG_PROFILE || fabric_reg_q == REG_SLOT))
-      config_pending_q <= 1'b1;
+      config_pending_q <= 2'b00;
     else if (start_config)
-      config_pending_q <= 1'b0;
+      config_pending_q <= config_write;
     else if (channel_idle && core_up && !loaded)
-      config_pending_q <= 1'b1;
+      config_pending_q <= 2'b11;
+    else
+      config_pending_q <= config_pending_q | config_write;
+
+  // A core that has lost its copy is reloaded with both registers
+  assign config_send = loaded ? config_pending_q : 2'b11;
 
   // ==========================================================================
   // Handshake channel
@@ -257,8 +270,8 @@ module prx_regs (
   // Four-phase: raise the request, wait for the acknowledge, drop the
   // request, wait for the acknowledge to fall
   assign channel_idle = ~req_q & ~ack & (settle_q == 3'd4);
-  assign start_config = channel_idle & core_up & config_pending_q;
-  assign start_access = channel_idle & core_up & loaded & ~config_pending_q & (access_q == ACCESS_WAIT);
+  assign start_config = channel_idle & core_up & (|config_pending_q);
+  assign start_access = channel_idle & core_up & loaded & ~(|config_pending_q) & (access_q == ACCESS_WAIT);
 
   always_ff @(posedge hclk)
     if (!ahb_hresetn)
@@ -272,7 +285,7 @@ module prx_regs (
     if (start_config) begin
       req_config_q <= 1'b1;
       req_write_q  <= 1'b1;
-      req_addr_q   <= 12'd0;
+      req_addr_q   <= {10'd0, config_send};
       req_wdata_q  <= {slot_q, profile_q};
     end else if (start_access) begin
       req_config_q <= 1'b0;
@@ -294,7 +307,7 @@ module prx_regs (
   assign profile_word = {3'd0, profile_q[19:15], 3'd0, profile_q[14:10],
                          3'd0, profile_q[9:5], 3'd0, profile_q[4:0]};
   assign slot_word    = {20'd0, slot_q};
-  assign state_word   = {30'd0, loaded, config_pending_q | (req_q & req_config_q)};
+  assign state_word   = {30'd0, loaded, (|config_pending_q) | (req_q & req_config_q)};
 
   always_comb
     case (fabric_reg_q)
