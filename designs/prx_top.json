@@ -9,7 +9,28 @@
     "rtl/lib/prx_sram_256x128.sv",
     "rtl/lib/prx_sram_256x64.sv",
     "rtl/lib/prx_sram_64x256.sv",
-    "rtl/lib/prx_sync.sv"
+    "rtl/lib/prx_sync.sv",
+    "rtl/part/prx_cov.sv",
+    "rtl/part/prx_dot.sv",
+    "rtl/part/prx_equalize.sv",
+    "rtl/part/prx_interp.sv",
+    "rtl/part/prx_ls.sv",
+    "rtl/part/prx_part.sv",
+    "rtl/part/prx_pctrl.sv",
+    "rtl/top/prx_coef.sv",
+    "rtl/top/prx_core_regs.sv",
+    "rtl/top/prx_egress.sv",
+    "rtl/top/prx_ingress.sv",
+    "rtl/top/prx_mbist.sv",
+    "rtl/top/prx_regs.sv",
+    "rtl/top/prx_solver.sv",
+    "rtl/top/prx_solver_mul.sv",
+    "rtl/top/prx_solver_recip.sv",
+    "rtl/top/prx_solver_scale.sv",
+    "rtl/top/prx_test.sv",
+    "rtl/top/prx_thru.sv",
+    "rtl/top/prx_top.sv",
+    "rtl/top/prx_user_fetch.sv"
   ],
   "clocks": [
     {
@@ -42,7 +63,9 @@
   ],
   "bench": {
     "top": "prx_tb",
-    "files": [],
+    "files": [
+      "tb/prx_tb.sv"
+    ],
     "inc": [],
     "data": [
       "tests/cases"
@@ -75,7 +98,8 @@
     "fakeram_256x128",
     "fakeram7_64x256",
     "fakeram_256x64",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "prx_part"
   ],
   "platform": "asap7",
   "goal": {
