@@ -24,6 +24,7 @@ module prx_user_fetch (
   logic [2:0]  fetch_band_q;
   logic        read_valid_q;
   logic [1:0]  read_band_q;
+  logic [3:0]  band_select;
   logic        now_match;
   logic        next_match;
   logic        next_complete;
@@ -80,14 +81,18 @@ module prx_user_fetch (
       fetch_band_q <= fetch_band_q + {2'd0, user_ce};
       read_valid_q <= user_ce;
       if (read_valid_q)
-        next_filled_q[read_band_q] <= 1'b1;
+        next_filled_q <= next_filled_q | band_select;
     end
 
   always_ff @(posedge clk)
     read_band_q <= fetch_band_q[1:0];
 
-  always_ff @(posedge clk)
-    if (read_valid_q)
-      next_user_q[8*read_band_q +: 8] <= user_rdata;
+  assign band_select = 4'b0001 << read_band_q;
+
+  for (genvar band = 0; band < 4; band++) begin : g_user
+    always_ff @(posedge clk)
+      if (read_valid_q && band_select[band])
+        next_user_q[8*band +: 8] <= user_rdata;
+  end
 
 endmodule
