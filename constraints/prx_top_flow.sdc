@@ -4,8 +4,7 @@
 
 # One SDC for all four modes. test_mode, mbist_mode and scan_en are left free,
 # so that repair sees the functional, BIST and shift paths together and shift
-# paths get hold buffers. The two straps have no input delay, since they are
-# set before a test and never change during it.
+# paths get hold buffers.
 
 # Sibling files are found next to this one, or under PRX_ROOT where a flow
 # reads a copy of this file from its results folder.
@@ -23,3 +22,9 @@ set_clock_groups -logically_exclusive -group {clk hclk} -group {sclk0 sclk1 sclk
 source $constraints/prx_top_ports.sdc
 source $constraints/prx_top_mission.sdc
 source $constraints/prx_top_test.sdc
+
+# Static straps
+# test_mode and mbist_mode are set before a test and never change during it,
+# so their wires into the partitions carry no timed transition. The sign-off
+# modes hold them by case analysis instead.
+set_false_path -from [get_ports {test_mode mbist_mode}]

@@ -55,6 +55,11 @@ set bus [at_mean_arrival hclk]
 set ahb [get_ports -filter "direction == input" ahb_*]
 set_input_delay  {*}$bus -max 1250 $ahb
 set_input_delay  {*}$bus -min    0 $ahb
+
+# The fabric reset also enters a core-clock synchronizer straight from the
+# pin. Its bound counts from the pin's arrival, 1.25 ns after hclk, so it is
+# one core period on top of the input delay.
+set_max_delay 2193 -ignore_clock_latency -from [get_ports ahb_hresetn] -to [get_clocks clk]
 set ahb [get_ports -filter "direction == output" ahb_*]
 set_output_delay {*}$bus -max 1250 $ahb
 set_output_delay {*}$bus -min    0 $ahb

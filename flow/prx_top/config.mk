@@ -1,0 +1,59 @@
+# ============================================================================
+# config.mk : ORFS settings for the top level prx_top
+# ============================================================================
+
+export FLOW_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export PRX_ROOT := $(realpath $(FLOW_DIR)/..)
+include $(FLOW_DIR)/common.mk
+
+export DESIGN_NAME     = prx_top
+export DESIGN_NICKNAME = prx_top
+
+# Sources; the partition RTL only declares the ports of the hard block
+PART_RTL ?= $(PRX_ROOT)/rtl/part
+TOP_RTL  ?= $(PRX_ROOT)/rtl/top
+TOP_SDC  ?= $(PRX_ROOT)/constraints/prx_top_flow.sdc
+export VERILOG_FILES    = $(LIB_RTL) $(sort $(wildcard $(PART_RTL)/*.sv)) \
+                          $(sort $(wildcard $(TOP_RTL)/*.sv))
+export SYNTH_BLACKBOXES = prx_part
+export SYNTH_CANONICALIZE_TCL = $(PRX_SCRIPTS)/synth_blackbox.tcl
+export SDC_FILE         = $(TOP_SDC)
+export PRX_FLOW_SDC     = $(TOP_SDC)
+
+# SRAM macros and the partition abstract, one Liberty view per corner
+PART_VIEWS = $(WORK_HOME)/results/asap7/prx_part/base
+export ADDITIONAL_LEFS = $(SRAM_LEF_DIR)/fakeram_256x64.lef \
+                         $(SRAM_LEF_DIR)/fakeram7_128x64.lef \
+                         $(PART_VIEWS)/prx_part.lef
+
+# The partition's SRAM wrappers are parsed too, so its macros need views
+export ADDITIONAL_LIBS = $(SRAM_LIB_DIR)/fakeram_256x64.lib \
+                         $(SRAM_LIB_DIR)/fakeram7_128x64.lib \
+                         $(SRAM_LIB_DIR)/fakeram_256x128.lib \
+                         $(SRAM_LIB_DIR)/fakeram7_64x256.lib
+LEVEL_SLOW_LIBS = $(ADDITIONAL_LIBS) $(PART_VIEWS)/prx_part_slow.lib
+LEVEL_FAST_LIBS = $(ADDITIONAL_LIBS) $(PART_VIEWS)/prx_part_fast.lib
+
+# Floorplan: spine between the partitions, channels between them
+export TOP_SPINE           = 25.92
+export TOP_SPINE_CHANNEL   = 10.80
+export TOP_CHANNEL         = 10.80
+export TOP_THRU_REACH      = 30
+export PRE_FLOORPLAN_TCL   = $(PRX_SCRIPTS)/top_outline.tcl
+export MACRO_PLACEMENT_TCL = $(PRX_SCRIPTS)/top_macros.tcl
+export PDN_TCL             = $(PRX_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL        = $(PRX_SCRIPTS)/top_pins.tcl
+export MAX_ROUTING_LAYER   = M7
+
+# Placement
+export PLACE_DENSITY       = 0.60
+
+# Scan: group 4 is every top register but those of the test controller,
+# which holds the retimed enable, the reset synchronizer and the shift
+# clock generator
+export SCAN_CHAIN_LENGTH   = 190
+export SCAN_CHAINS         = 16
+export SCAN_ENABLE         = 4 u_test.scan_en_q*
+export SCAN_EXCLUDE        = u_test.*
+export SCAN_MAP            = $(RESULTS_DIR)/scan_chains.json
+export SCAN_PART_MAP       = $(PART_VIEWS)/scan_chains.json

@@ -1,0 +1,19 @@
+# ============================================================================
+# cts_pre.tcl : clocks and SRAM clock pins ready for the tree builder
+# ============================================================================
+
+# The tree builder stops on two clocks at one source (CTS-0114); the flow
+# SDC puts clk and sclk on the same port. Keep the first, and read the SDC
+# again once the tree is built.
+set sources {}
+foreach clock [all_clocks] {
+  set source [lsort [lmap pin [get_property $clock sources] { get_full_name $pin }]]
+  if { [lsearch -exact $sources $source] >= 0 } {
+    delete_clock $clock
+  } else {
+    lappend sources $source
+  }
+}
+
+source $::env(PRX_SCRIPTS)/sram_clock.tcl
+sram_clock_detach $::env(RESULTS_DIR)/sram_clocks.txt
