@@ -82,7 +82,8 @@
       "+test=mbist_fault +sram_stuck",
       "+test=drain",
       "+test=config",
-      "+test=errors"
+      "+test=errors",
+      "+test=testmode"
     ]
   },
   "flow": {

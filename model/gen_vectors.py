@@ -49,6 +49,8 @@ PROFILES = {
 COV_SHIFT = 10
 SATURATING_SHIFT = 9
 WEAK_RMS = 256.0
+BURST = 28000
+BURST_SHIFT = 15
 CFG_PROFILE = sum(SECTORS[s][3] << (8 * s) for s in range(4))
 
 
@@ -226,7 +228,7 @@ class Case:
                 raise ValueError("write beyond the period")
             self._write(start + offset, addr, data)
 
-    def pilot(self, key, sector, fail=0, lbt_sector=None, kind=1, writes=(), rms=RMS):
+    def pilot(self, key, sector, fail=0, lbt_sector=None, kind=1, writes=(), rms=RMS, burst=()):
         start = self._period_start()
         self.channels[key] = SlotChannel(self.rng, sector, rms)
         channel = self.channels[key]
@@ -237,6 +239,8 @@ class Case:
         sign = self.rng.integers(0, 4, pm.PILOT_LEN)
         x = (1 - 2 * (sign & 1)) + 1j * (1 - 2 * (sign >> 1))
         y_i, y_q = channel.receive(carrier, x)
+        for a in burst:
+            self._burst(y_i[a], y_q[a], x)
         tuser = (sign | (1 << 2) | (sector << 4)).tolist()
         tuser[0] = (tuser[0] & ~4) | (kind << 2)
         tlast = [0] * pm.PILOT_LEN
@@ -244,6 +248,15 @@ class Case:
         self.seg.lbt.append((start, sector if lbt_sector is None else lbt_sector, fail))
         truth = np.full(pm.PILOT_LEN, -1)
         self._append(pack_elements(y_i, y_q), tuser, tlast, truth, writes, start)
+
+    def _burst(self, y_i, y_q, x):
+        # Pulsed interferer on the pilots. Its LS estimate jumps between
+        # +-BURST and +-jBURST from tone to tone, so the smoothing cannot
+        # follow it and the residuals come out near full scale.
+        step = np.array([1, 1j, -1, -1j])[self.rng.integers(0, 4, len(x))]
+        y = BURST * step * x
+        y_i[:] = np.clip(y_i + np.round(y.real).astype(np.int64), -32768, 32767)
+        y_q[:] = np.clip(y_q + np.round(y.imag).astype(np.int64), -32768, 32767)
 
     def data(self, key, kind=0, truncate=None, writes=(), bad_tlast=None):
         start = self._period_start()
@@ -419,7 +432,12 @@ def case_config(taps):
     ]
     case.data(0, writes=writes)
     case.pilot(1, 1, rms=WEAK_RMS)
-    case.data(1, truncate=11016)
+    case.data(1, writes=[(20000, pm.REG_CFG_SLOT, cfg_slot(3, 10, BURST_SHIFT))])
+
+    # The largest COV_SHIFT keeps the covariances of antennas 0 and 1 with the
+    # interfered antennas 2 and 3 in range.
+    case.pilot(2, 2, burst=(2, 3))
+    case.data(2, truncate=2448)
     return case
 
 

@@ -34,6 +34,7 @@ runs = [
     "+test=drain",
     "+test=config",
     "+test=errors",
+    "+test=testmode",
 ]
 clocks = [
     {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
@@ -44,7 +45,7 @@ common = {
     "inc": [],
     "spec": "doc/plan.rst",
     "model": "model/prx_model.py",
-    "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram_256x64", "fakeram7_128x64"],
+    "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram_256x64", "fakeram7_128x64", "prx_part"],
     "platform": "asap7",
     "goal": {"figure": "bench_slot_cycles", "claimed": None},
     "lineage": {"kind": "own", "documents": []},

@@ -83,6 +83,8 @@ module prx_tb;
   logic         scan_clk_out;
   logic         test_mode = 1'b0;
   logic         mbist_mode = 1'b0;
+  logic         bus_clk;
+  bit           clocks_on = 1'b1;
 
   prx_top dut (
       .clk           (clk),
@@ -195,13 +197,16 @@ module prx_tb;
     high_ns = (period_ps / 2) / 1000.0;
     low_ns = (period_ps - period_ps / 2) / 1000.0;
     forever begin
-      #(low_ns) clk = 1'b1;
+      #(low_ns) clk = clocks_on;
       #(high_ns) clk = 1'b0;
     end
   end
 
-  initial forever #1.25 hclk = ~hclk;
+  initial forever #1.25 hclk = clocks_on & ~hclk;
   initial forever #1.0 tclk = ~tclk;
+
+  // In test mode the AHB slave runs on sclk4, which leaves on scan_clk_out
+  assign bus_clk = test_mode ? scan_clk_out : hclk;
 
   // ==========================================================================
   // Vector memories
@@ -311,6 +316,8 @@ module prx_tb;
   int  ready_phase = 0;
   bit  drive_m_ready = 1'b0;
   bit  hold_pending = 1'b0;
+  int  credit_gap = 0;
+  int  credit_stops = 0;
   logic [65:0] hold_word = '0;
 
   // reset tracking
@@ -595,8 +602,10 @@ module prx_tb;
     bit s_take;
     bit m_take;
     bit l_take;
+    int held;
     logic [65:0] m_word;
     cycle = cycle + 1;
+    held = in_global - out_global;
     random_state = xorshift(random_state);
 
     // reset tracking
@@ -696,9 +705,18 @@ module prx_tb;
     // credit bound
     if (rst_n && release_edges > 8 && in_global - out_global > CREDITS)
       fail($sformatf("%0d elements inside the block", in_global - out_global));
+    if (rst_n && release_edges > 8 && held >= CREDITS && s_axis_tready && !m_take)
+      fail($sformatf("s_axis_tready high with %0d elements inside the block", held));
+    if (held == CREDITS && drive_s_valid && !s_axis_tready)
+      credit_stops = credit_stops + 1;
+
+    // The stream pauses one element short of the credit limit while the
+    // egress is stalled. The last credit must still be granted afterwards.
+    if (ready_random && s_take && !drive_m_ready && in_global - out_global == CREDITS - 1)
+      credit_gap = 3;
 
     // scan outputs stay quiet outside test mode
-    if (reset_acted && (scan_out !== 16'h0 || scan_clk_out !== 1'b0))
+    if (reset_acted && !test_mode && (scan_out !== 16'h0 || scan_clk_out !== 1'b0))
       fail("scan_out or scan_clk_out not 0 with test_mode low");
 
     // through-bus
@@ -711,7 +729,9 @@ module prx_tb;
     if (!(drive_s_valid && !s_take) || !in_go) begin
       drive_s_valid = 1'b0;
       drive_s_dummy = 1'b0;
-      if (in_go && in_index < in_count && (in_end != 1 || !in_trigger)) begin
+      if (credit_gap > 0)
+        credit_gap = credit_gap - 1;
+      else if (in_go && in_index < in_count && (in_end != 1 || !in_trigger)) begin
         if (!(period_pos == 0 && cfg_queue_rd != cfg_queue_wr)) begin
           drive_s_valid = 1'b1;
           drive_s_word = in_mem[in_index];
@@ -793,7 +813,7 @@ module prx_tb;
 
   task automatic ahb_acquire();
     while (ahb_lock || !ahb_hresetn)
-      @(negedge hclk);
+      @(negedge bus_clk);
     ahb_lock = 1'b1;
   endtask
 
@@ -829,16 +849,16 @@ module prx_tb;
       seq_rdata[i] = '0;
     end
     if (!at_release)
-      @(negedge hclk);
+      @(negedge bus_clk);
     ahb_drive_address(0);
     data_index = -1;
     address_index = 0;
     next_index = 1;
     guard = 0;
     forever begin
-      @(posedge hclk);
+      @(posedge bus_clk);
       if (!ahb_hresetn) begin
-        @(negedge hclk);
+        @(negedge bus_clk);
         ahb_drive_address(-1);
         ahb_ours = 1'b0;
         foreign_active = 1'b0;
@@ -851,6 +871,7 @@ module prx_tb;
           seq_rdata[data_index] = ahb_hrdata;
           ahb_transfers = ahb_transfers + 1;
           progress_cycle = cycle;
+          tclk_progress = tclk_edges;
         end
         data_index = address_index;
         address_index = (next_index < count) ? next_index : -1;
@@ -863,14 +884,14 @@ module prx_tb;
           if (data_index >= 0)
             seq_resp[data_index] = RESP_TIMEOUT;
           fail($sformatf("AHB transfer to %04h never completed", seq_addr[data_index < 0 ? 0 : data_index]));
-          @(negedge hclk);
+          @(negedge bus_clk);
           ahb_drive_address(-1);
           ahb_ours = 1'b0;
           foreign_active = 1'b0;
           break;
         end
       end
-      @(negedge hclk);
+      @(negedge bus_clk);
       if (advance) begin
         if (data_index < 0) begin
           ahb_drive_address(-1);
@@ -1066,7 +1087,7 @@ module prx_tb;
       read_value(ADDR_STATE, value, ok);
       if (ok && value[1:0] == 2'b10)
         return;
-      repeat (8) @(posedge hclk);
+      repeat (8) @(posedge bus_clk);
     end
     fail($sformatf("%s: CFG_STATE never showed the copy loaded with no transfer pending", what));
   endtask
@@ -1078,7 +1099,7 @@ module prx_tb;
       read_value(ADDR_STATE, value, ok);
       if (ok && !value[0])
         return;
-      repeat (4) @(posedge hclk);
+      repeat (4) @(posedge bus_clk);
     end
     fail($sformatf("%s: CFG_STATE shows a transfer pending for ever", what));
   endtask
@@ -1145,10 +1166,11 @@ module prx_tb;
   // AHB protocol monitor
   // ==========================================================================
   bit monitor_error_first = 1'b0;
+  bit scan_scrambled = 1'b0;
   int monitor_quiet = 0;
 
-  always @(posedge hclk) begin
-    if (!ahb_hresetn) begin
+  always @(posedge bus_clk) begin
+    if (!ahb_hresetn || scan_scrambled) begin
       monitor_error_first = 1'b0;
       monitor_quiet = 2;
     end else if (monitor_quiet > 0) begin
@@ -1220,7 +1242,8 @@ module prx_tb;
     logic [31:0] rdata;
     rst_n = 1'b0;
     ahb_hresetn = 1'b0;
-    repeat (12) @(negedge hclk);
+    repeat (12) @(negedge bus_clk);
+    scan_scrambled = 1'b0;
 
     // first access in the cycle the fabric leaves reset
     ahb_lock = 1'b1;
@@ -1363,12 +1386,12 @@ module prx_tb;
       ahb_run(1, 1'b0);
     join_none
     wait (ahb_ours);
-    @(negedge hclk);
+    @(negedge bus_clk);
     ahb_hresetn = 1'b0;
     wait (!ahb_ours);
     shadow_profile = '0;
     shadow_slot = SLOT_RESET;
-    repeat (reset_cycles) @(negedge hclk);
+    repeat (reset_cycles) @(negedge bus_clk);
 
     // first access in the cycle the fabric leaves reset
     ahb_hresetn = 1'b1;
@@ -1473,7 +1496,7 @@ module prx_tb;
     // BIST start is ignored outside mbist mode
     expect_read(ADDR_BIST_STATUS, 32'h0, 32'h0000_07F7, "BIST_STATUS before a start in func mode");
     expect_write(ADDR_BIST_CTRL, 32'h1, "BIST start in func mode");
-    repeat (20) @(posedge hclk);
+    repeat (20) @(posedge bus_clk);
     expect_read(ADDR_BIST_STATUS, 32'h0, 32'h0000_07F7, "BIST_STATUS after a start in func mode");
   endtask
 
@@ -1671,7 +1694,7 @@ module prx_tb;
           fail($sformatf("CFG_STATE during traffic: %s", resp_text(resp)));
       end
     endcase
-    repeat (int'(pick[3:0])) @(posedge hclk);
+    repeat (int'(pick[3:0])) @(posedge bus_clk);
   endtask
 
   initial begin
@@ -1679,7 +1702,7 @@ module prx_tb;
       wait (traffic_on);
       while (traffic_on) begin
         if (traffic_pause)
-          @(posedge hclk);
+          @(posedge bus_clk);
         else begin
           traffic_busy = 1'b1;
           traffic_step();
@@ -1713,7 +1736,7 @@ module prx_tb;
       ahb_run(1, 1'b0);
     join_none
     wait (ahb_ours);
-    repeat (delay) @(posedge hclk);
+    repeat (delay) @(posedge bus_clk);
     #(period_ns * 0.37) rst_n = 1'b0;
     wait (!ahb_ours);
     resp = seq_resp[0];
@@ -1771,14 +1794,14 @@ module prx_tb;
       ahb_run(1, 1'b0);
     join_none
     wait (ahb_ours);
-    repeat (delay) @(posedge hclk);
-    @(negedge hclk);
+    repeat (delay) @(posedge bus_clk);
+    @(negedge bus_clk);
     ahb_hresetn = 1'b0;
     wait (!ahb_ours);
     shadow_forget(addr);
     shadow_profile = '0;
     shadow_slot = SLOT_RESET;
-    repeat (3) @(negedge hclk);
+    repeat (3) @(negedge bus_clk);
 
     // the next access is taken normally
     ahb_hresetn = 1'b1;
@@ -1797,6 +1820,52 @@ module prx_tb;
   // ==========================================================================
   // Memory BIST
   // ==========================================================================
+  localparam int BIST_WORDS = 28;
+
+  // Wiener entries 0, 1, 37, 128 and 255, then user entries 0, 1, 64 and 127
+  function automatic logic [15:0] bist_word(input int k);
+    int wiener_entry [0:4] = '{0, 1, 37, 128, 255};
+    int user_entry [0:3] = '{0, 1, 64, 127};
+    if (k < 20)
+      return ADDR_WIENER + 16'(16 * wiener_entry[k / 4] + 4 * (k % 4));
+    return ADDR_USER + 16'(8 * user_entry[(k - 20) / 2] + 4 * (k % 2));
+  endfunction
+
+  // Static inputs change only while the core is held in reset
+  task automatic mode_change(input bit bist, input string what);
+    core_reset_assert();
+    mbist_mode = bist;
+    while (reset_edges < 16)
+      @(posedge clk);
+    core_reset_release();
+    wait_config_loaded(what);
+  endtask
+
+  // BIST must leave the memories alone until it is started. The tables then
+  // hold a pattern other than the first background, so lost writes fail.
+  task automatic bist_prepare();
+    for (int k = 0; k < BIST_WORDS; k++)
+      expect_write(bist_word(k), {bist_word(k), ~bist_word(k)} ^ 32'(k << 8), "table word before BIST");
+    mode_change(1'b1, "mbist mode without a start");
+    expect_read(ADDR_BIST_STATUS, 32'h0, 32'h0000_07F7, "BIST_STATUS without a start");
+    repeat (300) @(posedge clk);
+    mode_change(1'b0, "func mode before BIST");
+    for (int k = 0; k < BIST_WORDS; k++)
+      check_table_word(bist_word(k), "table word after mbist mode without a start");
+    mode_change(1'b1, "mbist mode for BIST");
+  endtask
+
+  // March C- ends with every cell at 0
+  task automatic bist_after();
+    mode_change(1'b0, "func mode after BIST");
+    for (int k = 0; k < BIST_WORDS; k++)
+      expect_read(bist_word(k), 32'h0, 32'hFFFF_FFFF, "table word after BIST");
+    for (int i = 0; i < 1024; i += 24)
+      expect_read(ADDR_WIENER + 16'(4 * i), 32'h0, 32'hFFFF_FFFF, "Wiener word after BIST");
+    for (int i = 0; i < 256; i += 10)
+      expect_read(ADDR_USER + 16'(4 * i), 32'h0, 32'hFFFF_FFFF, "user word after BIST");
+  endtask
+
   task automatic bist_run(input bit fault);
     logic [31:0] value;
     bit ok;
@@ -1816,7 +1885,7 @@ module prx_tb;
       fail($sformatf("BIST_STATUS %08h just after the start, expected busy", value));
     polls = 0;
     do begin
-      repeat (100) @(posedge hclk);
+      repeat (100) @(posedge bus_clk);
       read_value(ADDR_BIST_STATUS, value, ok);
       polls = polls + 1;
     end while (ok && !value[1] && polls < 400);
@@ -1860,8 +1929,235 @@ module prx_tb;
   endtask
 
   // ==========================================================================
+  // Scan test mode
+  // ==========================================================================
+  // With clk and hclk stopped every register runs on the shift clocks. The
+  // partition clocks rise 2n ns ahead of sclk4, so a partition output reaches
+  // the top in the same period and results and latencies differ from func
+  // mode. The framing still holds: one result per element, in order.
+  localparam logic [1:0] SCAN_SECTOR = 2'd1;
+  localparam logic [15:0] SCAN_USER_WORD = ADDR_USER + 16'h0158;
+
+  bit   scan_stream = 1'b0;
+  int   scan_in_count = 0;
+  int   scan_out_count = 0;
+  bit   scan_lbt_taken = 1'b0;
+  bit   scan_drive_valid = 1'b0;
+  logic [135:0] scan_drive_word = '0;
+  bit   scan_drive_lbt = 1'b0;
+  logic [31:0] scan_random = 32'h2545_F491;
+  int   tclk_edges = 0;
+  int   tclk_progress = 0;
+
+  function automatic logic [135:0] scan_element(input int n);
+    logic [135:0] word;
+    for (int k = 0; k < 4; k++) begin
+      scan_random = xorshift(scan_random);
+      word[32*k +: 32] = scan_random;
+    end
+    scan_random = xorshift(scan_random);
+    word[135] = (n == PILOT_LEN - 1);
+    word[134] = 1'b0;
+    word[133:128] = {SCAN_SECTOR, 2'b01, scan_random[1:0]};
+    return word;
+  endfunction
+
+  function automatic void scan_result(input logic [65:0] word);
+    string what;
+    what = $sformatf("test mode result %0d", scan_out_count);
+    if (scan_out_count >= scan_in_count)
+      fail($sformatf("%s leaves before its element was taken", what));
+    if (scan_out_count >= PILOT_LEN)
+      fail($sformatf("%s is one too many: %s", what, result_text(word)));
+    else begin
+      if (word[63:62] !== 2'b01 || word[43:0] !== '0)
+        fail($sformatf("%s is not a reference element: %s", what, result_text(word)));
+      if (word[64] !== (scan_out_count == 0) || word[65] !== (scan_out_count == PILOT_LEN - 1))
+        fail($sformatf("%s has the wrong first or last flag: %s", what, result_text(word)));
+    end
+    scan_out_count = scan_out_count + 1;
+  endfunction
+
+  always @(posedge tclk)
+    tclk_edges = tclk_edges + 1;
+
+  // PILOT stream on sclk4, inputs applied 4 ns after its rising edge
+  always @(posedge scan_clk_out) begin
+    if (scan_stream) begin
+      if (lbt_valid && lbt_ready) begin
+        scan_lbt_taken = 1'b1;
+        scan_drive_lbt = 1'b0;
+        tclk_progress = tclk_edges;
+      end
+      if (m_axis_tvalid && m_axis_tready) begin
+        scan_result({m_axis_tlast, m_axis_tuser, m_axis_tdata});
+        tclk_progress = tclk_edges;
+      end
+      if (s_axis_tvalid && s_axis_tready) begin
+        scan_in_count = scan_in_count + 1;
+        scan_drive_valid = 1'b0;
+        tclk_progress = tclk_edges;
+      end
+      if (!scan_drive_valid && scan_in_count < PILOT_LEN && scan_lbt_taken) begin
+        scan_drive_valid = 1'b1;
+        scan_drive_word = scan_element(scan_in_count);
+      end
+    end
+  end
+
+  always @(negedge scan_clk_out)
+    if (scan_stream) begin
+      s_axis_tvalid = scan_drive_valid;
+      s_axis_tdata = scan_drive_word[127:0];
+      s_axis_tuser = scan_drive_word[133:128];
+      s_axis_tlast = scan_drive_word[135];
+      lbt_valid = scan_drive_lbt;
+      lbt_sector = SCAN_SECTOR;
+      lbt_fail = 4'h0;
+      m_axis_tready = 1'b1;
+    end
+
+  // The first edge can come from test_mode itself, so it is skipped
+  task automatic scan_clock_check();
+    realtime rise [0:4];
+    realtime fall;
+    @(posedge scan_clk_out);
+    for (int k = 0; k < 5; k++) begin
+      @(posedge scan_clk_out);
+      rise[k] = $realtime;
+      if (k == 0) begin
+        @(negedge scan_clk_out);
+        fall = $realtime;
+      end
+    end
+    for (int k = 1; k < 5; k++)
+      if (rise[k] - rise[k - 1] < 9.99 || rise[k] - rise[k - 1] > 10.01)
+        fail($sformatf("scan_clk_out period %0.3f ns, expected 10 ns", rise[k] - rise[k - 1]));
+    if (fall - rise[0] < 3.99 || fall - rise[0] > 4.01)
+      fail($sformatf("scan_clk_out high for %0.3f ns, expected 4 ns", fall - rise[0]));
+  endtask
+
+  // Scan flip-flops shift in a netlist, so the write is offered without
+  // protocol checks and need not complete.
+  task automatic shift_write(input logic [15:0] addr, input logic [31:0] data);
+    int guard;
+    ahb_acquire();
+    @(negedge bus_clk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = addr;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    guard = 0;
+    do begin
+      @(posedge bus_clk);
+      guard = guard + 1;
+    end while (!ahb_hready && guard < 200);
+    @(negedge bus_clk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = data;
+    guard = 0;
+    do begin
+      @(posedge bus_clk);
+      guard = guard + 1;
+    end while (!ahb_hready && guard < 200);
+    if (ahb_hready)
+      $display("test mode: user table write in shift ended after %0d cycles", guard);
+    else
+      $display("test mode: user table write in shift still waiting after %0d cycles", guard);
+    @(negedge bus_clk);
+    ahb_release();
+  endtask
+
+  task automatic scan_test();
+    logic [31:0] word0;
+    logic [31:0] word1;
+    int guard;
+
+    // functional mode: a user table entry that the shift write must not reach
+    word0 = 32'h0000_5A00 | 32'(SCAN_USER_WORD);
+    word1 = 32'hC3C3_0000 | 32'(SCAN_USER_WORD);
+    expect_write(SCAN_USER_WORD, word0, "user word before test mode");
+    expect_write(SCAN_USER_WORD + 16'h4, word1, "user word before test mode");
+
+    // stop clk and hclk, then select the shift clocks
+    @(negedge clk);
+    clocks_on = 1'b0;
+    repeat (4) #(period_ns);
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    scan_clock_check();
+    tclk_progress = tclk_edges;
+
+    // capture: both resets, taken directly in test mode
+    @(negedge scan_clk_out);
+    rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    repeat (8) @(negedge scan_clk_out);
+    rst_n = 1'b1;
+    ahb_hresetn = 1'b1;
+    expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in test mode");
+    expect_write(ADDR_PROFILE, 32'h0000_0200, "CFG_PROFILE in test mode");
+    wait_config_loaded("test mode");
+    expect_read(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS in test mode");
+
+    // one PILOT period with its LBT outcome
+    scan_drive_lbt = 1'b1;
+    scan_stream = 1'b1;
+    guard = 0;
+    while (scan_out_count < PILOT_LEN && guard < 20 * PILOT_LEN) begin
+      @(posedge scan_clk_out);
+      guard = guard + 1;
+    end
+    repeat (200) @(posedge scan_clk_out);
+    if (!scan_lbt_taken)
+      fail("test mode: the LBT outcome was never taken");
+    if (scan_in_count != PILOT_LEN || scan_out_count != PILOT_LEN)
+      fail($sformatf("test mode: %0d elements taken and %0d results of %0d", scan_in_count, scan_out_count,
+                     PILOT_LEN));
+    else
+      $display("test mode: %0d results in %0d sclk4 periods", scan_out_count, guard);
+    scan_stream = 1'b0;
+    @(negedge scan_clk_out);
+    s_axis_tvalid = 1'b0;
+    m_axis_tready = 1'b0;
+
+    // shift: the user table keeps its word, because every SRAM wrapper holds
+    // chip enable low while the retimed scan enable is high
+    scan_scrambled = 1'b1;
+    scan_en = 1'b1;
+    repeat (4) @(negedge scan_clk_out);
+    shift_write(SCAN_USER_WORD, ~word0);
+    repeat (16) @(negedge scan_clk_out);
+    scan_en = 1'b0;
+    repeat (4) @(negedge scan_clk_out);
+
+    // back to functional mode, through both resets
+    rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    test_mode = 1'b0;
+    clocks_on = 1'b1;
+    power_on();
+    wait_config_loaded("after test mode");
+    expect_read(SCAN_USER_WORD, word0, 32'hFFFF_FFFF, "user word written in scan shift");
+    expect_read(SCAN_USER_WORD + 16'h4, word1, 32'hFFFF_FFFF, "user word next to the shift write");
+  endtask
+
+  // ==========================================================================
   // Watchdog
   // ==========================================================================
+  // clk stops in test mode, so tclk keeps time there
+  always @(posedge tclk) begin
+    if (!finished && test_mode && tclk_edges - tclk_progress > 20000) begin
+      $display("FAIL %0.1f ns: test mode watchdog, no progress for %0d tclk cycles (%0d elements taken, %0d results)",
+               $realtime, tclk_edges - tclk_progress, scan_in_count, scan_out_count);
+      fail_summary();
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
   always @(posedge clk) begin
     if (!finished && (cycle - progress_cycle > 250000 || cycle > 4000000)) begin
       $display("FAIL %0.1f ns: watchdog at cycle %0d, no progress since cycle %0d (%0d elements taken, %0d results in segment %0d)",
@@ -1892,14 +2188,14 @@ module prx_tb;
       random_state = 32'h1;
 
     mbist_run = (test_name == "mbist" || test_name == "mbist_fault");
-    vector_run = !mbist_run;
+    vector_run = !mbist_run && test_name != "testmode";
     if (!(test_name inside {"workload", "backpressure", "lbt", "core_reset", "fabric_reset", "ahb", "mbist",
-                            "mbist_fault", "drain", "config", "errors"})) begin
+                            "mbist_fault", "drain", "config", "errors", "testmode"})) begin
       $display("unknown test %s", test_name);
       $display("BENCH FAIL");
       $finish;
     end
-    mbist_mode = mbist_run;
+    mbist_mode = 1'b0;
     ready_random = (test_name == "backpressure");
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
@@ -1920,8 +2216,12 @@ module prx_tb;
     register_reset_values();
     start_cycle = cycle;
 
-    if (mbist_run)
+    if (mbist_run) begin
+      bist_prepare();
       bist_run(test_name == "mbist_fault");
+      bist_after();
+    end else if (test_name == "testmode")
+      scan_test();
     else begin
       if (test_name == "ahb")
         register_map_checks();
@@ -1938,6 +2238,12 @@ module prx_tb;
 
       if (test_name == "errors")
         status_clear_checks();
+
+      if (test_name == "backpressure") begin
+        $display("egress stalls held the ingress with every credit in use for %0d cycles", credit_stops);
+        if (credit_stops == 0)
+          fail("the ingress never stopped with 32 elements up to the egress FIFO output");
+      end
 
       if (test_name == "workload") begin
         if (segments == 1 && ready_always && period_count == 11 && period_kind[3] && !period_kind[10]) begin
