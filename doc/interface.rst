@@ -194,7 +194,7 @@ states. The following table gives the address map.
 Address          Name    Side    Fields
 ===============  ======  ======  ==========================================================================
 0x0000           ID      fabric  RO, 0x5052_5801
-0x0004           CFG_PROFILE fabric  RW, Wiener profile of sector s at [8s+4:8s], reset 0
+0x0004           CFG_PROFILE fabric  RW, Wiener profile (0 to 7) of sector s at [8s+2:8s], reset 0
 0x0008           CFG_SLOT    fabric  RW, DMRS0 [3:0] reset 2, DMRS1 [7:4] reset 11, COV_SHIFT [11:8] reset 10
 0x000C           CFG_STATE   fabric  RO, [0] a configuration transfer is pending, [1] the core copy is loaded
 0x0100           STATUS  core    [0] SEQ_ERR, [1] FRAME_ERR, [2] LBT_ERR; sticky, write 1 to clear

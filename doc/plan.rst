@@ -95,7 +95,9 @@ Weight application to DATA(k)                           partition    as DATA(k) 
 
 Weights and covariances are double-buffered by parity. The grid's pilot
 region is single-buffered, so the first element of a PILOT period is held
-until the previous pass has finished. The first element of a DATA period is
+until the previous pass has finished. A pass starts only while the solver is
+idle, so the last pilot element of a PILOT period waits for a solve still
+running. The first element of a DATA period is
 held until every PRB of its sector-slot has been written or skipped. Both
 stalls occur only after a reset or a drain. After reset the stream is
 PILOT(0), PILOT(1), DATA(0).
@@ -154,7 +156,7 @@ It is written to grid address 306 d + j.
 ---------------
 
 The pass runs over PRB b = 0 to 50, then DMRS symbol d = 0, 1, then position
-q = 0 to 5. With T = ``TAPS`` (4; 3 to 5 allowed) the window of pilot
+q = 0 to 5. With T = ``TAPS`` (3; 3 to 5 allowed) the window of pilot
 position q starts at s(q) = min(max(q - floor((T-1)/2), 0), 6 - T) within
 the PRB. The coefficients c[q][t] are complex 12-bit values (1.0 = 1024)
 loaded from the Wiener table before the pass. For each antenna:
@@ -279,6 +281,10 @@ The following table lists the units, their level and their estimated size.
 The interpolator is the sizing unit. It processes two antennas per cycle, so
 an output tone takes two cycles and the pass over 612 tones takes 1,224
 cycles for any tap count. Each tap adds two complex 16 x 12 multipliers.
+``TAPS`` is 3, the allowed setting that brings the partition nearest its
+estimate. The first synthesis (run record R02) gave 51,600 cells at 3 taps
+and 57,400 at 4, against the estimate of 28,000, because the products cost
+550 to 700 cells each.
 
 ================  =========  ==================================================================  ========
 Unit              Level      Function                                                            Estimate

@@ -54,7 +54,8 @@ workload        reset, PILOT(0), PILOT(1), DATA(0), then four steady sector-slot
                 (PILOT(k+1), DATA(k) for k = 1 to 4); four sectors, all interlaces; prints   throughput,
                 ``FIGURE slot_cycles`` over the four steady periods and                      latency, power
                 ``FIGURE latency_cycles``, the longest ingress-to-egress latency
-backpressure    short stream with ``m_axis_tready`` low at random, seeded                     credits, R3
+backpressure    short stream with ``m_axis_tready`` low at random, seeded, and a stall long   credits, R3
+                enough to use every credit
 lbt             erasures: one, none and all subbands failed; an outcome offered during a     R7
                 core reset; an early outcome held off by ``lbt_ready``
 core_reset      core reset in mid-traffic, the first element offered in the first cycle     R6, review 3,
@@ -62,9 +63,13 @@ core_reset      core reset in mid-traffic, the first element offered in the firs
 fabric_reset    fabric reset in mid-traffic, an AHB access in the first cycle after it       R6, R8
 ahb             register and table access, ERROR cases, table writes during traffic, an      R8, review 6
                 AHB table write and a read in flight at a core reset
-mbist           March C- on all 27 memories, pass                                            BIST
+mbist           March C- on all 27 memories, pass; table contents kept in mbist mode until   BIST
+                BIST starts
 mbist_fault     March C- with a stuck bit in every 64x256 model (``+sram_stuck``)            BIST
 drain           PILOT, PILOT, DATA, DATA drained; then again                                 review 1
 config          configuration changed mid-stream, applied from the next period               section 6
 errors          a wrong kind bit and a wrong ``tlast``, seen in ``STATUS``                    section 2
+testmode        ``clk`` and ``hclk`` stopped, every register on the shift clocks: the        scan clocks,
+                period of ``scan_clk_out``, one PILOT period in capture, a user-table write   shift hold
+                in shift that must not reach the macro
 ==============  ===========================================================================  ==============

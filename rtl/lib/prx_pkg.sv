@@ -4,7 +4,7 @@
 package prx_pkg;
 
   // Interpolator
-  localparam int TAPS        = 4;
+  localparam int TAPS        = 3;
   localparam int COEF_BITS   = 24;
 
   // Slot geometry
