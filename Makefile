@@ -1,0 +1,57 @@
+# ============================================================================
+# Makefile : PRX build, verification and sign-off targets
+# ============================================================================
+PYTHON ?= python3
+CASES  := tests/cases
+JOBS   ?= 6
+
+export TMPDIR := /tmp
+
+.PHONY: all vectors model-test bench function xcheck early ci
+
+all: ci
+
+# ============================================================================
+# Reference model and vectors
+# ============================================================================
+
+$(CASES)/.stamp: model/prx_model.py model/gen_vectors.py rtl/lib/prx_pkg.sv
+	$(PYTHON) model/gen_vectors.py --out $(CASES)
+	touch $@
+
+vectors: $(CASES)/.stamp
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# ============================================================================
+# Function
+# ============================================================================
+
+bench: vectors
+	signoff run signoff/prx_top.toml --only lock,design,bench -j $(JOBS) --out build/signoff/prx_top.bench
+
+function: vectors
+	signoff run signoff/prx_top.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/prx_top.function
+
+xcheck:
+	bash scripts/xcheck.sh
+
+# ============================================================================
+# Constraints before routing
+# ============================================================================
+
+early: prx_part-place prx_top-synth
+	signoff run signoff/prx_part.toml --early $(FLOW_PART_RESULT)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/prx_part.early
+	signoff run signoff/prx_top.toml --early $(FLOW_TOP_RESULT)/1_2_yosys.v -j $(JOBS) --out build/signoff/prx_top.early
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# The function checks and the partition flow run side by side
+ci: model-test
+	$(MAKE) -j 3 function xcheck flow-ci
+	$(MAKE) early
+
+include flow/flow.mk
