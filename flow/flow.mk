@@ -22,7 +22,7 @@ FLOW_TOP_RTL  ?= $(FLOW_ROOT)/rtl/top
 FLOW_PART_SDC ?= $(FLOW_ROOT)/constraints/prx_part_flow.sdc
 FLOW_TOP_SDC  ?= $(FLOW_ROOT)/constraints/prx_top_flow.sdc
 
-FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FLOW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_CORES) \
        DONT_USE_CELLS='$(FLOW_DONT_USE)' MAKE_TRACKS=$(FLOW_TRACKS) \
        PART_RTL=$(FLOW_PART_RTL) TOP_RTL=$(FLOW_TOP_RTL) \
