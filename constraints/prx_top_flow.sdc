@@ -24,7 +24,10 @@ source $constraints/prx_top_mission.sdc
 source $constraints/prx_top_test.sdc
 
 # Static straps
-# test_mode and mbist_mode are set before a test and never change during it,
-# so their wires into the partitions carry no timed transition. The sign-off
-# modes hold them by case analysis instead.
-set_false_path -from [get_ports {test_mode mbist_mode}]
+# test_mode and mbist_mode are set before a test and never change during it.
+# The sign-off modes hold them by case analysis. Here they are timed against
+# clk with no external delay, so that their wires into the partitions are
+# constrained like any other input.
+set straps [get_ports {test_mode mbist_mode}]
+set_input_delay {*}[at_mean_arrival clk] -max 0 $straps
+set_input_delay {*}[at_mean_arrival clk] -min 0 $straps

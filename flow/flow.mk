@@ -12,8 +12,11 @@ FLOW_HOME       ?= /opt/orfs/flow
 FLOW_PYTHON     ?= python3
 
 # The platform overwrites DONT_USE_CELLS and MAKE_TRACKS from a config, so
-# they go on the command line. DFFHQx4 has no scan twin.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# they go on the command line. DFFHQx4 has no scan twin. Synthesis must not
+# pick scan or gating cells, but after the scan swap the resizer may size the
+# SDFH flops: a weak SDFHx1 driving a long wire cost 235 ps of clock-to-output.
+FLOW_DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4*
+FLOW_DONT_USE_SYNTH = $(FLOW_DONT_USE) SDF* ICG*
 FLOW_TRACKS   = $(FLOW_SCRIPTS)/make_tracks.tcl
 
 # Sources; the RTL folders may point at a stand-in
@@ -91,7 +94,7 @@ endef
 # ============================================================================
 
 $(FLOW_PART_RESULT)/1_synth.odb: $(FLOW_PART_SOURCES) $(FLOW_PART_SDC) $(FLOW_DIR)/synth.mk
-	$(FLOW_PART_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(FLOW_PART_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_SYNTH)' do-yosys-canonicalize do-yosys do-1_synth
 
 prx_part-synth: $(FLOW_PART_RESULT)/1_synth.odb
 
@@ -119,7 +122,7 @@ prx_part-abstract: $(FLOW_PART_ABSTRACT)
 # The partition is a black box here, so the top synthesizes without its views
 $(FLOW_TOP_RESULT)/1_2_yosys.v: $(FLOW_TOP_SOURCES) $(FLOW_TOP_SDC) $(FLOW_DIR)/synth.mk \
     $(FLOW_DIR)/prx_top/config.mk $(FLOW_SCRIPTS)/synth_blackbox.tcl
-	$(FLOW_TOP_ORFS) do-yosys-canonicalize do-yosys
+	$(FLOW_TOP_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_SYNTH)' do-yosys-canonicalize do-yosys
 
 $(FLOW_TOP_RESULT)/1_synth.odb: $(FLOW_TOP_RESULT)/1_2_yosys.v $(FLOW_PART_ABSTRACT)
 	$(FLOW_TOP_ORFS) do-1_synth

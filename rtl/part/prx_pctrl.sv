@@ -477,7 +477,6 @@ module prx_pctrl
   logic       bist_low;
   logic [5:0] check_q;
   logic       expect_q;
-  logic [5:0] mismatch;
 
   assign bist_access   = mbist_mode & (bist_op == 2'd1 | bist_op == 2'd2);
   assign bist_low      = bist_addr[7:6] == 2'b00;
@@ -495,19 +494,34 @@ module prx_pctrl
   always_ff @(posedge clk)
     expect_q <= bist_bg;
 
-  // Every bit equal to the background: all ones, or no one
-  for (genvar m = 0; m < 3; m++) begin : g_grid_check
-    assign mismatch[m] = expect_q ? ~&grid_rdata[128*m +: 128] : |grid_rdata[128*m +: 128];
+  // Every bit equal to the background, compared in 32-bit groups. The groups
+  // are registered before they are combined, because the whole compare of
+  // 1,472 bits does not fit into the cycle after the macros' read.
+  logic [35:0] compare_mismatch;
+  logic [35:0] compare_q;
+
+  for (genvar g = 0; g < 12; g++) begin : g_grid_check
+    assign compare_mismatch[g] = check_q[g / 4] & (expect_q ? ~&grid_rdata[32*g +: 32] : |grid_rdata[32*g +: 32]);
   end
 
-  assign mismatch[3] = expect_q ? ~&cov_rdata[255:0] : |cov_rdata[255:0];
-  assign mismatch[4] = expect_q ? ~&cov_rdata[511:256] : |cov_rdata[511:256];
-  assign mismatch[5] = expect_q ? ~&weight_rdata : |weight_rdata;
+  for (genvar g = 0; g < 16; g++) begin : g_cov_check
+    assign compare_mismatch[12 + g] = check_q[3 + g / 8] & (expect_q ? ~&cov_rdata[32*g +: 32] : |cov_rdata[32*g +: 32]);
+  end
+
+  for (genvar g = 0; g < 8; g++) begin : g_weight_check
+    assign compare_mismatch[28 + g] = check_q[5] & (expect_q ? ~&weight_rdata[32*g +: 32] : |weight_rdata[32*g +: 32]);
+  end
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      compare_q <= '0;
+    else
+      compare_q <= compare_mismatch;
 
   always_ff @(posedge clk)
     if (!rst_n)
       bist_fail <= 1'b0;
-    else if (|(check_q & mismatch))
+    else if (|compare_q)
       bist_fail <= 1'b1;
     else if (bist_op == 2'd3)
       bist_fail <= 1'b0;
