@@ -1,6 +1,6 @@
-=============================
+=================
 PRX design review
-=============================
+=================
 
 1 Findings
 ==========
@@ -22,8 +22,8 @@ R2     high      After reset PILOT(1) overwrites LS tones that the pass of slot 
                                                                                                                                                     PILOT periods
 R3     medium    The 64x256 macro has no write mask, so writing PRB 3 into a      Write-back reads the word in a free cycle, merges and writes it   bench ``workload``: all 51 PRBs of
                  two-PRB word destroys PRB 2.                                     in the next free cycle.                                           every subband checked
-R4     medium    Four antennas in parallel at TAPS = 4 need 16 complex            The interpolator takes two antennas a cycle (1,224-cycle pass)    first synthesis, cell counts in
-                 multipliers; the partition lands at 33,000 to 38,000.            and ``prx_cov`` is budgeted at 6,500.                             ``runs/``
+R4     medium    Four antennas in parallel at TAPS = 4 need 16 complex            The interpolator takes two antennas a cycle (1,224-cycle pass)    first synthesis, run record R02
+                 multipliers; the partition lands at 33,000 to 38,000.            and ``prx_cov`` is budgeted at 6,500.
 R5     high      ``scan_en`` timed against ``sclk4`` reaches group 0 with a 2 ns  ``scan_en`` is registered on ``sclk4`` and again on each group's   sign-off timing in capture mode at
                  window in capture: slack about -2.3 ns.                          clock; each group's enables come from its own copy.               SS, both levels
 R6     high      ``rst_n`` falling just before an edge resets the logic while     Three-stage core reset synchronizer; ready outputs fall with      bench ``core_reset`` and
@@ -38,8 +38,8 @@ R9     medium    Group 4 spans the ``clk`` and ``hclk`` trees; unbalanced, its  
                  skew exceeds 80 ps and lands on shift hold.                      multiplexer.                                                      (not yet run)
 R10    high      At 1.4 W/mm2 with checkerboard bumps the bump-to-partition       Shares of 0.4% (partition) and 2.0% (top) at 1.0 times power;     sign-off ir at both levels (not
                  drop is about 2.0%, over the planned 1.7% top share.             M8 and M9 straps sized under the bump lands.                      yet run)
-R11    medium    Six one-edge macros need 392 um of pin edge; two edges of a      Macros on three edges or in pairs facing a shared logic strip,    partition placement run, layout
-                 150 um partition give 283 um.                                    no rotation.                                                      picture in ``runs/``
+R11    medium    Six one-edge macros need 392 um of pin edge; two edges of a      Macros on three edges or in pairs facing a shared logic strip,    partition placement, runs R05
+                 150 um partition give 283 um.                                    no rotation.                                                      and R07, pictures in ``runs/``
 R12    high      About 1,200 SRAM inputs per partition need 55 ps of hold, so     SRAM clock pins driven from an early tap of the register tree.    project hold-buffer script after
                  hold buffers reach 11.6 to 13.5% of cell area.                                                                                     routing (not yet run)
 S1     high      After one slot, DATA(3) needs PILOT(4) of a later slot that may  With one sector-slot outstanding, a DATA period drains: it is     bench ``drain``
@@ -52,8 +52,8 @@ S3     high      A core reset alone clears the configuration copy, and traffic  
                  values.
 S4     medium    No pin gives the phase of the divided shift clocks, so the       ``sclk4`` leaves on ``scan_clk_out``; the tester's drive and      scan shift simulation (not yet
                  tester can drive ``scan_in`` on the capturing edge.              strobe times are given from its rising edge.                      run)
-S5     medium    The ready outputs are driven from the metastable first stage    Third synchronizer stage; the readies fall with stage 2.          review of ``prx_test``; crossings
-                 of the reset synchronizer.                                                                                                         check (not yet run)
+S5     medium    The ready outputs are driven from the metastable first           Third synchronizer stage; the readies fall with stage 2.          review of ``prx_test``; crossings
+                 stage of the reset synchronizer.                                                                                                   check (not yet run)
 S6     medium    A read caught by a core reset completes with OKAY and zero       The core's read data register has no reset; a read whose          bench ``ahb``
                  data.                                                            acknowledge has reached the fabric ends with OKAY and its data.
 =====  ========  ===============================================================  ================================================================  ==================================

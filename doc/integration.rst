@@ -1,6 +1,6 @@
-==========================
+=====================
 PRX integration notes
-==========================
+=====================
 
 1 Hand-off views
 ================

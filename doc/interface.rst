@@ -1,6 +1,6 @@
-==============================
+===========================
 PRX interface specification
-==============================
+===========================
 
 1 Top-level ports
 =================
@@ -137,7 +137,7 @@ Port                Dir  Width   Function
 ``coef_load``       in   1       load strobe for this partition
 ``coef_addr``       in   3       position q
 ``coef_data``       in   24 T    T complex taps, tap t: Re [24t+11:24t], Im [24t+23:24t+12];
-                                at ``coef_addr`` 7, COV_SHIFT of the sector-slot in [3:0]
+                                 at ``coef_addr`` 7, COV_SHIFT of the sector-slot in [3:0]
 ``out_valid``       out  1       result, a fixed number of cycles after ``in_valid``
 ``out_data``        out  44      I [15:0], Q [31:16], SINR [43:32]
 ``slv_req``         in   1       solver read request, one cycle
@@ -190,21 +190,21 @@ end with a two-cycle ERROR response. Fabric registers answer with no wait
 state. Core registers and tables cross to the core and answer with wait
 states. The following table gives the address map.
 
-===============  ======  ======  ==========================================================================
-Address          Name    Side    Fields
-===============  ======  ======  ==========================================================================
-0x0000           ID      fabric  RO, 0x5052_5801
-0x0004           CFG_PROFILE fabric  RW, Wiener profile (0 to 7) of sector s at [8s+2:8s], reset 0
-0x0008           CFG_SLOT    fabric  RW, DMRS0 [3:0] reset 2, DMRS1 [7:4] reset 11, COV_SHIFT [11:8] reset 10
-0x000C           CFG_STATE   fabric  RO, [0] a configuration transfer is pending, [1] the core copy is loaded
-0x0100           STATUS  core    [0] SEQ_ERR, [1] FRAME_ERR, [2] LBT_ERR; sticky, write 1 to clear
-0x0104           BIST_CTRL   core    W, [0] start (mbist mode only)
-0x0108           BIST_STATUS core    RO, [0] busy, [1] done, [2] fail; [7:4] partitions 0-3, [8] Wiener
-                                     table 0, [9] Wiener table 1, [10] user table failed
-0x010C           SLOT_COUNT  core    RO, DATA periods completed since reset, 16 bits
-0x1000-0x1FFF    WIENER  core    entry e at 0x1000 + 16e: words 0, 1 table 0 [31:0], [63:32]; 2, 3 table 1
-0x2000-0x23FF    USER    core    entry e at 0x2000 + 8e: words 0, 1 are [31:0], [63:32]
-===============  ======  ======  ==========================================================================
+=============  ===========  ======  =========================================================================
+Address        Name         Side    Fields
+=============  ===========  ======  =========================================================================
+0x0000         ID           fabric  RO, 0x5052_5801
+0x0004         CFG_PROFILE  fabric  RW, Wiener profile (0 to 7) of sector s at [8s+2:8s], reset 0
+0x0008         CFG_SLOT     fabric  RW, DMRS0 [3:0] reset 2, DMRS1 [7:4] reset 11, COV_SHIFT [11:8] reset 10
+0x000C         CFG_STATE    fabric  RO, [0] a configuration transfer is pending, [1] the core copy is loaded
+0x0100         STATUS       core    [0] SEQ_ERR, [1] FRAME_ERR, [2] LBT_ERR; sticky, write 1 to clear
+0x0104         BIST_CTRL    core    W, [0] start (mbist mode only)
+0x0108         BIST_STATUS  core    RO, [0] busy, [1] done, [2] fail; [7:4] partitions 0-3, [8] Wiener
+                                    table 0, [9] Wiener table 1, [10] user table failed
+0x010C         SLOT_COUNT   core    RO, DATA periods completed since reset, 16 bits
+0x1000-0x1FFF  WIENER       core    entry e at 0x1000 + 16e: words 0, 1 table 0 [31:0], [63:32]; 2, 3 table 1
+0x2000-0x23FF  USER         core    entry e at 0x2000 + 8e: words 0, 1 are [31:0], [63:32]
+=============  ===========  ======  =========================================================================
 
 A write to ``CFG_PROFILE`` or ``CFG_SLOT`` completes at once and is sent to
 the core's copy in the background. The core's working configuration is taken

@@ -1,6 +1,6 @@
-=====================================================
+===================================================
 PRX interlaced PUSCH receiver: design specification
-=====================================================
+===================================================
 
 1 Design
 ========
@@ -188,7 +188,7 @@ as written, in this order.
 1. Normalize A. Let dmax = max(C_00 .. C_33). nA = 14 if dmax <= 0, else
    nA = max(0, 15 - blen(dmax)). Every element of the upper triangle is
    A_ij = sat(C_ij * 2^nA, 20), and then A_ii = A_ii + 16 (Im A_ii = 0).
-2. Normalize h. Let hmax be the largest |I| or |Q| of the four components.
+2. Normalize h. Let hmax be the largest magnitude of I or Q of the four components.
    nh = 14 if hmax = 0, else nh = min(14, max(0, 15 - blen(hmax))).
    b0_a = sat(h_a * 2^nh, 16), and b_a = b0_a.
 3. Eliminate, for j = 0 to 3: piv = max(Re A_jj, 1), (q_j, n_j) = recip(piv),
@@ -252,21 +252,21 @@ User and interlace table      fakeram7_128x64   16.72 x 21.6  0    1    1      1
 
 The following table gives the address map of each memory.
 
-==================  ==============================================  ====================================
-Memory              Address                                         Word
-==================  ==============================================  ====================================
-Grid (3 banks)      306 d + j: LS estimate of pilot j, symbol d;    antenna a: I [32a+15:32a],
-                    612 + 51 p + b: mean channel of PRB b, parity p Q [32a+31:32a+16]
+==================  ================================================  ====================================
+Memory              Address                                           Word
+==================  ================================================  ====================================
+Grid (3 banks)      306 d + j: LS estimate of pilot j, symbol d;      antenna a: I [32a+15:32a],
+                    612 + 51 p + b: mean channel of PRB b, parity p   Q [32a+31:32a+16]
                     bank = address[9:8], row = address[7:0]
-Covariance p        b                                               value i (section 3.2) at [16i+15:16i]
-Weights             32 p + b/2; PRB b even in [127:0], odd in       per PRB: W_a I [28a+13:28a], Q
-                    [255:128]                                       [28a+27:28a+14], E [115:112],
-                                                                    SINR [127:116]
-Wiener table 0, 1   32 profile + q (q = 0 to 5)                     tap t: Re [24t+11:24t], Im
-                                                                    [24t+23:24t+12] of the 128-bit
-                                                                    pair {table 1, table 0}
-User table          32 sector + 8 subband + interlace               user identifier [7:0], rest reserved
-==================  ==============================================  ====================================
+Covariance p        b                                                 value i (section 3.2) at [16i+15:16i]
+Weights             32 p + b/2; PRB b even in [127:0], odd in         per PRB: W_a I [28a+13:28a], Q
+                    [255:128]                                         [28a+27:28a+14], E [115:112],
+                                                                      SINR [127:116]
+Wiener table 0, 1   32 profile + q (q = 0 to 5)                       tap t: Re [24t+11:24t], Im
+                                                                      [24t+23:24t+12] of the 128-bit
+                                                                      pair {table 1, table 0}
+User table          32 sector + 8 subband + interlace                 user identifier [7:0], rest reserved
+==================  ================================================  ====================================
 
 A grid read, bank select included, is registered in the cycle that reads
 it. The weight memory has no write mask, so a write-back reads the word in a
@@ -286,24 +286,24 @@ estimate. The first synthesis (run record R02) gave 51,600 cells at 3 taps
 and 57,400 at 4, against the estimate of 28,000, because the products cost
 550 to 700 cells each.
 
-================  =========  ==================================================================  ========
-Unit              Level      Function                                                            Estimate
-================  =========  ==================================================================  ========
-``prx_ingress``   top        AXI4-Stream slave, period framing, tags, split to four partitions   1,200
-``prx_coef``      top        Wiener table read onto the coefficient bus at each PILOT start      400
-``prx_solver``    top        serial 4x4 Hermitian solve, weights and SINR                        7,000
-``prx_egress``    top        merge of four partitions, egress FIFO of 32 elements, credits       3,000
-``prx_regs``      top        AHB-Lite slave on ``hclk``, configuration, handshake to the core    2,000
-``prx_core_regs`` top        core side of the handshake, status, table access                    500
-``prx_mbist``     top        March C- controller for all 27 memories                             1,200
-``prx_thru``      top        two register stages of the through-bus                              600
-``prx_test``      top        five-phase shift clock generator, clock muxes, reset synchronizer  200
-``prx_ls``        partition  LS estimate with the pilot signs from the tag                       1,500
-``prx_interp``    partition  TAPS-tap complex FIR over the PRB's pilots, two antennas a cycle    14,000
-``prx_cov``       partition  residual outer products, per-PRB accumulation, mean channel         6,500
-``prx_equalize``  partition  weight read, four complex multiply-accumulates, output format       3,500
-``prx_pctrl``     partition  pass schedule, memory arbitration, solver port, BIST collar         2,500
-================  =========  ==================================================================  ========
+=================  =========  =================================================================  ========
+Unit               Level      Function                                                           Estimate
+=================  =========  =================================================================  ========
+``prx_ingress``    top        AXI4-Stream slave, period framing, tags, split to four partitions  1,200
+``prx_coef``       top        Wiener table read onto the coefficient bus at each PILOT start     400
+``prx_solver``     top        serial 4x4 Hermitian solve, weights and SINR                       7,000
+``prx_egress``     top        merge of four partitions, egress FIFO of 32 elements, credits      3,000
+``prx_regs``       top        AHB-Lite slave on ``hclk``, configuration, handshake to the core   2,000
+``prx_core_regs``  top        core side of the handshake, status, table access                   500
+``prx_mbist``      top        March C- controller for all 27 memories                            1,200
+``prx_thru``       top        two register stages of the through-bus                             600
+``prx_test``       top        five-phase shift clock generator, clock muxes, reset synchronizer  200
+``prx_ls``         partition  LS estimate with the pilot signs from the tag                      1,500
+``prx_interp``     partition  TAPS-tap complex FIR over the PRB's pilots, two antennas a cycle   14,000
+``prx_cov``        partition  residual outer products, per-PRB accumulation, mean channel        6,500
+``prx_equalize``   partition  weight read, four complex multiply-accumulates, output format      3,500
+``prx_pctrl``      partition  pass schedule, memory arbitration, solver port, BIST collar        2,500
+=================  =========  =================================================================  ========
 
 Multipliers are pipelined for the clock. A 16 x 16 product at the slow corner
 takes about 600 ps, so a product and its accumulation take two stages.
@@ -321,14 +321,14 @@ merge, FIFO and egress edge register. The limit is 20.
 
 The following table gives the clocks. Their names are fixed.
 
-==================  ==============  ========  =================  ================  ==========
-Clock               Source          Period    Setup uncertainty  Hold uncertainty  Modes
-==================  ==============  ========  =================  ================  ==========
-``clk``             port ``clk``    943 ps    30 ps              8 ps              all
-``hclk``            port ``hclk``   2.5 ns    75 ps              8 ps              all
-``tclk``            port ``tclk``   2.0 ns    300 ps             8 ps              all
-``sclk0``-``sclk4`` ``prx_test``    10 ns     300 ps             8 ps              all
-==================  ==============  ========  =================  ================  ==========
+====================  ==============  ========  =================  ================  ==========
+Clock                 Source          Period    Setup uncertainty  Hold uncertainty  Modes
+====================  ==============  ========  =================  ================  ==========
+``clk``               port ``clk``    943 ps    30 ps              8 ps              all
+``hclk``              port ``hclk``   2.5 ns    75 ps              8 ps              all
+``tclk``              port ``tclk``   2.0 ns    300 ps             8 ps              all
+``sclk0``-``sclk4``   ``prx_test``    10 ns     300 ps             8 ps              all
+====================  ==============  ========  =================  ================  ==========
 
 ``clk`` and ``hclk`` are asynchronous to each other and to the test clocks.
 ``tclk`` runs a five-state ring counter. ``sclk`` n is the output of a
@@ -436,6 +436,25 @@ are at the north end of the spine, near ``prx_regs`` and ``prx_solver``, and
 the splitter and merge at its centre. Partitions route on M1 to M6, the top
 on M1 to M7, and M8 and M9 carry only power. The outline is set at RTL freeze
 from the synthesized area, so that cells and macros over the core are 53%.
+
+The following table gives the sizes of the latest placements. The partition's
+side is derived by its outline script from the synthesized cell area, the
+growth of the scan swap, the taps and the macros, divided by 0.53 and rounded
+to a 2.16 um grid.
+
+==================  ===================  ==============================================
+Item                Size                 Source
+==================  ===================  ==============================================
+Partition           187.92 um square     run R07, 52.8% placed
+Spine               25.92 um             run R06; too narrow for the top's logic
+Ingress, egress     10.58 um             run R06
+channels
+Spine gap           47.52 um             run R06, 10.8 um channel on each side
+==================  ===================  ==============================================
+
+The partition is larger than the 150 to 165 um first estimated, because its
+logic is about twice the estimate (run record R02). The spine is to be
+widened from the top's synthesized area in the same way.
 
 8 Power
 =======

@@ -1,6 +1,6 @@
-============================
+=====================
 PRX verification plan
-============================
+=====================
 
 1 Approach
 ==========
@@ -23,18 +23,18 @@ reset that ends the one before it. Segment N has five files, all read with
 
 The following table gives the files of segment N.
 
-===============  =====  ==================================================================================
-File             Bits   Line
-===============  =====  ==================================================================================
-``counts_N.hex`` 32     [0] elements, [1] LBT outcomes, [2] register writes, [3] results, [4] end of the
-                        segment (0: none, 1: core reset, 2: fabric reset), [5] element after whose
-                        acceptance the reset is applied, [6] cycles of reset
-``cfg_N.hex``    80     {element[31:0], address[15:0], data[31:0]}: an AHB write issued when that element
-                        has been accepted; element 0xFFFF_FFFF means before the first element
-``lbt_N.hex``    8      {2'b00, sector[1:0], fail[3:0]}, in the order of the PILOT periods
-``in_N.hex``     136    {tlast, 1'b0, tuser[5:0], tdata[127:0]}
-``out_N.hex``    68     {2'b00, tlast, tuser, tdata[63:0]}: the results in order
-===============  =====  ==================================================================================
+=================  =====  ==================================================================================
+File               Bits   Line
+=================  =====  ==================================================================================
+``counts_N.hex``   32     [0] elements, [1] LBT outcomes, [2] register writes, [3] results, [4] end of the
+                          segment (0: none, 1: core reset, 2: fabric reset), [5] element after whose
+                          acceptance the reset is applied, [6] cycles of reset
+``cfg_N.hex``      80     {element[31:0], address[15:0], data[31:0]}: an AHB write issued when that element
+                          has been accepted; element 0xFFFF_FFFF means before the first element
+``lbt_N.hex``      8      {2'b00, sector[1:0], fail[3:0]}, in the order of the PILOT periods
+``in_N.hex``       136    {tlast, 1'b0, tuser[5:0], tdata[127:0]}
+``out_N.hex``      68     {2'b00, tlast, tuser, tdata[63:0]}: the results in order
+=================  =====  ==================================================================================
 
 A segment cut by a core reset lists all its results. The bench checks those
 that leave the block before the reset as a prefix, and none after it. A
@@ -58,8 +58,8 @@ backpressure    short stream with ``m_axis_tready`` low at random, seeded, and a
                 enough to use every credit
 lbt             erasures: one, none and all subbands failed; an outcome offered during a     R7
                 core reset; an early outcome held off by ``lbt_ready``
-core_reset      core reset in mid-traffic, the first element offered in the first cycle     R6, review 3,
-                after ``s_axis_tready`` rises                                               review 5
+core_reset      core reset in mid-traffic, the first element offered in the first cycle      R6, review 3,
+                after ``s_axis_tready`` rises                                                review 5
 fabric_reset    fabric reset in mid-traffic, an AHB access in the first cycle after it       R6, R8
 ahb             register and table access, ERROR cases, table writes during traffic, an      R8, review 6
                 AHB table write and a read in flight at a core reset

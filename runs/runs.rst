@@ -1,0 +1,23 @@
+========
+PRX runs
+========
+
+The following table gives every flow run that decided something, with its
+record. Timing is at SS after global placement, with scan flip-flops and
+ideal clocks. Hold, DRC and routed area are not reached yet.
+
+=====  =========  ============  =====================  =========  ==========  ======  ========  =====  ========  ==========================================
+Run    Level      TAPS, source  Stage reached          WNS (ps)   TNS (ns)    Hold    Overflow  DRC    Cells     Record
+=====  =========  ============  =====================  =========  ==========  ======  ========  =====  ========  ==========================================
+R03    prx_part   4, draft      global placement       -98.4      -12.98      n/a     0         n/a    87,373    ``r03_partition_first_placement.rst``
+R04    prx_top    4, draft      global placement       -359.3     -27.4       n/a     189       n/a    36,721    ``r04_top_first_placement.rst``
+R05    prx_part   3, 3befea6    global placement       -103.2     -1.15       n/a     5         n/a    68,732    ``r05_partition_taps3.rst``
+R05b   prx_part   3, +sizing    global placement       -67.7      -0.07       n/a     23        n/a    68,876    ``r05_partition_taps3.rst``
+R06    prx_top    3, 3befea6    global placement       -252.0     -47.8       n/a     335       n/a    36,320    ``r06_top_taps3.rst``
+R07    prx_part   3, 1d30c67    global placement       +6.3       0           n/a     2         n/a    70,241    ``r07_partition_bist_compare.rst``
+=====  =========  ============  =====================  =========  ==========  ======  ========  =====  ========  ==========================================
+
+R03 and R04 ran on the working sources before the first commit of the
+flow, and are kept for the decisions they led to. Records R01 (model
+arithmetic) and R02 (first synthesis) decided the number formats and the
+tap count before any placement.
