@@ -37,9 +37,10 @@ commit it was made from.
 | Size | about 128,000 instances | about 238,000 cells after synthesis | R02 |
 | Skew, hold-buffer area, IR drop, DRC, LVS | see the specification | not yet measured | no clock tree or routing yet |
 
-The early sign-off (`signoff run --early`) passes on both levels: the
-partition on its placed database and the top on its synthesized netlist, in
-every mode, for constraints, exceptions and taps.
+The early sign-off (`signoff run --early`) passes on both levels in `make
+ci` on a clean checkout of commit d232b09: the partition on its placed
+database and the top on its synthesized netlist, in every mode, for
+constraints, exceptions and taps.
 
 ## Status
 
@@ -53,9 +54,11 @@ Open, each with its figure in `signoff/pending`: placed timing of the top
 (-252 ps) and its global-routing overflow, in a spine too narrow for a top
 level twice its estimate, the scan chain lengths, and the size of both
 levels against the estimate. The partition meets the clock after global
-placement. Clock trees, routing, GDS, the whole
-sign-off run, the project's own skew, hold-buffer and IR scripts, the scan
-shift simulation and RTL freeze have not been done.
+placement, but in the flow's timing the SRAMs' clock-to-output carried 5%
+of derate, not the 10% that their typical-only views need (239.8 ps against
+227 ps in the R05 path report), so that figure is optimistic. Clock trees, routing, GDS, the whole sign-off run, the
+project's own skew, hold-buffer and IR scripts, the scan shift simulation
+and RTL freeze have not been done.
 
 Figures that rest on the SRAM macros' typical-only timing views are
 estimates, since the kit's fakeram views have no slow or fast corner.
