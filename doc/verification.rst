@@ -73,3 +73,10 @@ testmode        ``clk`` and ``hclk`` stopped, every register on the shift clocks
                 period of ``scan_clk_out``, one PILOT period in capture, a user-table write   shift hold
                 in shift that must not reach the macro
 ==============  ===========================================================================  ==============
+
+The latency figure counts from an element's ``s_axis`` handshake to its
+``m_axis`` handshake, with ``m_axis_tready`` high. Elements that the ingress
+has taken while the first element of a period waits (at most two, see the
+interface specification, section 2) are left out, because their weights or
+their pass are not ready. After a reset these are the last pilots of
+PILOT(1), held while the first slot is solved.
