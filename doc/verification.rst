@@ -75,8 +75,8 @@ testmode        ``clk`` and ``hclk`` stopped, every register on the shift clocks
 ==============  ===========================================================================  ==============
 
 The latency figure counts from an element's ``s_axis`` handshake to its
-``m_axis`` handshake, with ``m_axis_tready`` high. Elements that the ingress
-has taken while the first element of a period waits (at most two, see the
-interface specification, section 2) are left out, because their weights or
-their pass are not ready. After a reset these are the last pilots of
-PILOT(1), held while the first slot is solved.
+``m_axis`` handshake, with ``m_axis_tready`` high. The few elements taken
+just before an ingress wait are left out, because they are held behind the
+waiting element while weights or a pass are not ready. After a reset these
+are the last pilots of PILOT(1), held while the first slot is solved (about
+25,000 cycles in the workload run).
