@@ -30,7 +30,9 @@ if {[llength $scan_enables]} { set_case_analysis 0 $scan_enables }
 # The library checks SI whatever the value of SE. SI is not captured while SE
 # is low, so those checks are switched off here. This keeps scan_in (sclk4)
 # and chain links between clk and hclk registers out of functional timing;
-# shift and capture time them.
+# shift and capture time them. It holds for every SDFH here, because every SE
+# pin is held at 0 by the case analysis above: each enable is a copy of
+# scan_en & test_mode, and test_mode is 0 in this mode.
 set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 
 source $constraints/prx_top_ports.sdc

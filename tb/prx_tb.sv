@@ -232,6 +232,15 @@ module prx_tb;
     return 1'b1;
   endfunction
 
+  function automatic bit vector_file(input string kind, input int segment, output string name);
+    name = case_file(kind, segment);
+    if (!file_exists(name)) begin
+      fail($sformatf("missing vector file %s", name));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // ==========================================================================
   // Stream state
   // ==========================================================================
@@ -359,27 +368,18 @@ module prx_tb;
     if (in_counts[3] != in_counts[0])
       fail($sformatf("segment %0d lists %0d results for %0d elements", segment, in_counts[3], in_counts[0]));
     if (in_count > 0) begin
-      name = case_file("in", segment);
-      if (!file_exists(name)) begin
-        fail($sformatf("missing vector file %s", name));
+      if (!vector_file("in", segment, name))
         return 1'b0;
-      end
       $readmemh(name, in_mem, 0, in_count - 1);
     end
     if (lbt_count > 0) begin
-      name = case_file("lbt", segment);
-      if (!file_exists(name)) begin
-        fail($sformatf("missing vector file %s", name));
+      if (!vector_file("lbt", segment, name))
         return 1'b0;
-      end
       $readmemh(name, lbt_mem, 0, lbt_count - 1);
     end
     if (cfg_count > 0) begin
-      name = case_file("cfg", segment);
-      if (!file_exists(name)) begin
-        fail($sformatf("missing vector file %s", name));
+      if (!vector_file("cfg", segment, name))
         return 1'b0;
-      end
       $readmemh(name, cfg_mem, 0, cfg_count - 1);
     end
     in_segment = segment;
