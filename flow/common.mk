@@ -38,6 +38,12 @@ export POST_FLOORPLAN_TCL  = $(PRX_SCRIPTS)/scan_replace.tcl
 # ============================================================================
 
 export GPL_TIMING_DRIVEN      = 1
+
+# Repair aims inside the limits, since extracted wires come out slower than
+# the estimates: R12 found 45 pins up to 28 ps over the 320 ps slew limit
+# and setup 4.2 ps short at SS after routing
+export SLEW_MARGIN            = 20
+export SETUP_SLACK_MARGIN     = 10
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Chains are stitched by location once the cells are placed
@@ -57,6 +63,14 @@ export MIN_CLK_ROUTING_LAYER  = M5
 export PRE_CTS_TCL            = $(PRX_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(PRX_SCRIPTS)/cts_post.tcl
 export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# After the tree, early branches are delayed into a window below the late
+# arrival, with a margin under the 80 ps shift-group limit for routing
+export CLOCK_TRIM_WINDOW      = 40
+export CLOCK_TRIM_STEP        = 15
+export CLOCK_TRIM_BUFFER      = BUFx2_ASAP7_75t_L
+export CLOCK_LEAF_BUFFER      = BUFx4_ASAP7_75t_L
+export CLOCK_DELAY_BUFFER     = BUFx4_ASAP7_75t_L
 
 # ============================================================================
 # Routing and final report

@@ -80,7 +80,7 @@ $(FLOW_STAMPS)/$(1)-stitch.sha1: flow-always
 
 $(FLOW_STAMPS)/$(1)-cts.sha1: flow-always
 	$$(call flow_hash,$(FLOW_SCRIPTS)/cts_pre.tcl $(FLOW_SCRIPTS)/cts_post.tcl $(FLOW_SCRIPTS)/sram_clock.tcl \
-	  $(FLOW_SCRIPTS)/tree_balance.tcl)
+	  $(FLOW_SCRIPTS)/clock_balance.tcl)
 
 $(FLOW_STAMPS)/$(1)-place-report.sha1: flow-always
 	$$(call flow_hash,$(FLOW_SCRIPTS)/place_report.tcl)

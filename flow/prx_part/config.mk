@@ -42,3 +42,6 @@ export SCAN_CHAINS         = 4
 export SCAN_ENABLE         = part *scan_en_q*
 export SCAN_EXCLUDE        = *scan_en_q*
 export SCAN_MAP            = $(RESULTS_DIR)/scan_chains.json
+
+# Clock tree: one register tree from the clock port
+export CLOCK_TRIM_ROOTS    = clk

@@ -52,8 +52,12 @@ export MAX_ROUTING_LAYER   = M7
 # Placement
 export PLACE_DENSITY       = 0.50
 
-# Clock tree: the fabric tree is delayed to the core tree's insertion
-export BALANCE_FABRIC_TREE = BUFx4_ASAP7_75t_L
+# Clock tree: the core and fabric trees behind their multiplexers, and the
+# partitions' pins balanced to the core tree with their own insertion
+export CLOCK_TRIM_ROOTS        = *u_clk_mux_core.u_cell *u_clk_mux_fabric.u_cell
+export PART_CLOCK_INSERTION    = $(PART_VIEWS)/prx_part_clock_slow.txt
+export PART_CLOCK_BUFFER       = BUFx12_ASAP7_75t_L
+export CLOCK_BALANCE_TOLERANCE = 10
 
 # Scan: group 4 is every top register but those of the test controller,
 # which holds the retimed enable, the reset synchronizer and the shift

@@ -38,6 +38,26 @@ if { $stage >= 4 } {
 # write_timing_model counts the source latency into the view
 set_clock_latency -source 0 [all_clocks]
 set out_dir [expr { [info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : $::env(RESULTS_DIR) }]
+
+# Clock insertion from the clock port to the registers, which the level
+# above balances its own tree against
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if { [string match fakeram* [get_property $cell ref_name]] } {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if { $arrival == "" } {
+    error "register clock pin [get_full_name $pin] has no clock arrival"
+  }
+  lappend arrivals $arrival
+}
+set arrivals [lsort -real $arrivals]
+set stream [open $out_dir/$::env(DESIGN_NAME)_clock_$corner.txt w]
+puts $stream [format "registers %d mean %.1f min %.1f max %.1f" [llength $arrivals] \
+  [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }] [lindex $arrivals 0] [lindex $arrivals end]]
+close $stream
 write_timing_model -scene $corner $out_dir/$::env(DESIGN_NAME)_$corner.lib
 
 if { $corner == "slow" } {

@@ -1,17 +1,28 @@
 # ============================================================================
-# cts_post.tcl : SRAM clocks onto the register tree, then timing repair
+# cts_post.tcl : trees trimmed and balanced, SRAM clocks, timing repair
 # ============================================================================
 
 source $::env(PRX_SCRIPTS)/sram_clock.tcl
+source $::env(PRX_SCRIPTS)/clock_balance.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-sram_clock_attach $::env(RESULTS_DIR)/sram_clocks.txt $::env(SRAM_CLOCK_EARLY)
 
-# Group 4 spans two trees in shift
-if { [env_var_exists_and_non_empty BALANCE_FABRIC_TREE] } {
-  source $::env(PRX_SCRIPTS)/tree_balance.tcl
-  balance_fabric_tree u_ingress.* u_regs.* $::env(BALANCE_FABRIC_TREE)
+# Register trees
+foreach name $::env(CLOCK_TRIM_ROOTS) {
+  set prefix clock_trim_[regsub -all {[^A-Za-z0-9]+} [string trim $name *] _]
+  clock_trim_trunk_loads [clock_trim_root $name] $::env(CLOCK_LEAF_BUFFER) $prefix
+  clock_trim_tree [clock_trim_root $name] $::env(CLOCK_TRIM_WINDOW) $::env(CLOCK_TRIM_BUFFER) \
+    $::env(CLOCK_TRIM_STEP) $prefix
 }
+
+# Partitions against the top's trees
+if { [env_var_exists_and_non_empty PART_CLOCK_INSERTION] } {
+  top_clock_balance $::env(RESULTS_DIR)/part_clocks.txt $::env(PART_CLOCK_INSERTION) \
+    $::env(PART_CLOCK_BUFFER) $::env(CLOCK_DELAY_BUFFER) $::env(CLOCK_BALANCE_TOLERANCE)
+}
+
+# SRAMs last, on taps of the finished trees
+sram_clock_attach $::env(RESULTS_DIR)/sram_clocks.txt $::env(SRAM_CLOCK_EARLY)
 
 # The stock repair after the tree is skipped, so that it sees the SRAMs on
 # their taps and the port budgets that follow the tree

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_pre.tcl : clocks and SRAM clock pins ready for the tree builder
+# cts_pre.tcl : clocks, SRAM and partition clock pins ready for the tree
 # ============================================================================
 
 # The tree builder stops on two clocks at one source (CTS-0114); the flow
@@ -15,5 +15,15 @@ foreach clock [all_clocks] {
   }
 }
 
+# Clock multiplexers stay as placed, so that no repair clones or resizes them
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match *u_clk_mux_*.u_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+
 source $::env(PRX_SCRIPTS)/sram_clock.tcl
 sram_clock_detach $::env(RESULTS_DIR)/sram_clocks.txt
+
+source $::env(PRX_SCRIPTS)/clock_balance.tcl
+part_clock_detach $::env(RESULTS_DIR)/part_clocks.txt

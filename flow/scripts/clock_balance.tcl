@@ -1,0 +1,440 @@
+# ============================================================================
+# clock_balance.tcl : register trees trimmed and balanced after CTS
+# ============================================================================
+# The tree builder balances gated against free branches coarsely: on the
+# routed partition of R10 the registers behind the covariance clock gate
+# came 60 ps ahead of the free tree, and shift groups 0 to 3 spread over
+# 128 ps. After the tree is built, early branches get delay buffers at their
+# input until they fall in a window below the tree's late arrival, and
+# whole trees get delay at their root where two trees must meet.
+
+proc clock_trim_is_register { master } {
+  expr { [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] }
+}
+
+proc clock_trim_is_tree_cell { master } {
+  regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName]
+}
+
+proc clock_trim_output { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc clock_trim_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc clock_trim_pin_name { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Nets of a tree below a root net, through buffers, inverters and clock gates
+proc clock_trim_nets { root } {
+  set nets {}
+  set frontier [list $root]
+  while { [llength $frontier] > 0 } {
+    set next {}
+    foreach net $frontier {
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [clock_trim_is_tree_cell [$inst getMaster]] } {
+          # A clock gate is entered at its clock pin only
+          if { [string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] != "CLK" } {
+            continue
+          }
+          set output [clock_trim_output $inst]
+          if { $output != "NULL" } {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $nets
+}
+
+# Register clock pins below a root net
+proc clock_trim_sinks { root } {
+  set sinks {}
+  foreach net [clock_trim_nets $root] {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [clock_trim_is_register [[$iterm getInst] getMaster]] } {
+        lappend sinks [clock_trim_pin_name $iterm]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Pins one name at a time: a list of odb names keeps their escaped brackets
+# doubled, and get_pins then matches nothing
+proc clock_trim_pins { names } {
+  set pins {}
+  foreach name $names {
+    lappend pins {*}[get_pins $name]
+  }
+  if { [llength $pins] != [llength $names] } {
+    error "[llength $names] clock pins named, [llength $pins] found"
+  }
+  return $pins
+}
+
+proc clock_trim_arrival { pin } {
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  if { $arrival == "" } {
+    error "clock pin $pin has no arrival"
+  }
+  return $arrival
+}
+
+proc clock_trim_mean { pins } {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr { $total + [clock_trim_arrival $pin] }]
+  }
+  return [expr { $total / [llength $pins] }]
+}
+
+# Units that can be delayed alone: {delay pins} {register pins} kind. A
+# clock gate delays its whole branch at its clock pin; a leaf buffer at its
+# input; registers that hang on a net that also feeds the tree, or on a
+# clock gate's output, at their own pins.
+proc clock_trim_units { root } {
+  set block [ord::get_db_block]
+  set units {}
+  foreach net [clock_trim_nets $root] {
+    set registers {}
+    set feeds_tree 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if { [clock_trim_is_register $master] } {
+        lappend registers [clock_trim_pin_name $iterm]
+      } elseif { [$master isBlock] } {
+        set feeds_tree 1
+      } elseif { [clock_trim_is_tree_cell $master] && [clock_trim_output [$iterm getInst]] != "NULL" } {
+        # The tree builder's dummy loads have no output and feed nothing
+        set feeds_tree 1
+      }
+      if { [string match ICG* [$master getName]] && [[$iterm getMTerm] getName] == "CLK" } {
+        set gate [$iterm getInst]
+        set output [clock_trim_output $gate]
+        if { $output != "NULL" } {
+          set below [clock_trim_sinks [$output getNet]]
+          if { [llength $below] > 0 } {
+            lappend units [list [list [clock_trim_pin_name $iterm]] $below gate]
+          }
+        }
+      }
+    }
+    if { [llength $registers] == 0 } {
+      continue
+    }
+    set driver [clock_trim_driver $net]
+    if { !$feeds_tree && $driver != "NULL" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]] } {
+      lappend units [list [list "[$driver getName]/A"] $registers leaf]
+    } else {
+      lappend units [list $registers $registers pins]
+    }
+  }
+  return $units
+}
+
+proc clock_trim_location { pins } {
+  set block [ord::get_db_block]
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set inst [$block findInst [file dirname $pin]]
+    lassign [$inst getLocation] px py
+    incr x $px
+    incr y $py
+  }
+  set count [llength $pins]
+  return [list [ord::dbu_to_microns [expr { $x / $count }]] [ord::dbu_to_microns [expr { $y / $count }]]]
+}
+
+proc clock_trim_insert { pins buffer_cell name } {
+  insert_buffer -load_pins [clock_trim_pins $pins] -buffer_cell $buffer_cell \
+    -location [clock_trim_location $pins] -buffer_name $name -net_name ${name}_net
+}
+
+proc clock_trim_percentile { values fraction } {
+  set sorted [lsort -real $values]
+  set index [expr { int($fraction * ([llength $sorted] - 1)) }]
+  return [lindex $sorted $index]
+}
+
+# Registers that share a net with the tree's own buffers sit on a long trunk
+# wire, which broke the 60 ps clock-pin slew at TT in R12: each such group
+# gets a buffer of its own beside it.
+proc clock_trim_trunk_loads { root buffer_cell prefix } {
+  set count 0
+  foreach unit [clock_trim_units $root] {
+    lassign $unit delay_pins registers kind
+    if { $kind == "pins" } {
+      clock_trim_insert $registers $buffer_cell ${prefix}_leaf_$count
+      incr count
+    }
+  }
+  puts "Clock trim $prefix: $count register groups on trunk nets given a leaf buffer"
+}
+
+# Delay every unit whose earliest register is more than window below the
+# late arrival (the 99th percentile, so that a few late pins do not set it),
+# a buffer a round, without pushing its latest register past the late mark
+proc clock_trim_tree { root window buffer_cell step prefix { rounds 8 } } {
+  set ::clock_trim_start [clock seconds]
+  set count 0
+  for { set round 0 } { $round < $rounds } { incr round } {
+    estimate_parasitics -placement
+    set sinks [clock_trim_sinks $root]
+    set arrival [dict create]
+    foreach pin $sinks {
+      dict set arrival $pin [clock_trim_arrival $pin]
+    }
+    set values [dict values $arrival]
+    set late [clock_trim_percentile $values 0.99]
+    set early [expr { $late - $window }]
+    puts [format "Clock trim %s round %d: %d registers, %.1f to %.1f ps, late mark %.1f ps, %d s" \
+      $prefix $round [llength $sinks] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $late \
+      [expr { [clock seconds] - $::clock_trim_start }]]
+
+    # Gated branches first, then leaves outside any branch moved this round
+    set moved [dict create]
+    set inserted 0
+    set units [clock_trim_units $root]
+    foreach kind {gate leaf pins} {
+      foreach unit $units {
+        lassign $unit delay_pins registers unit_kind
+        if { $unit_kind != $kind } {
+          continue
+        }
+        set skip 0
+        foreach pin $registers {
+          if { [dict exists $moved $pin] } {
+            set skip 1
+            break
+          }
+        }
+        if { $skip } {
+          continue
+        }
+        set times [lmap pin $registers { dict get $arrival $pin }]
+        set first [tcl::mathfunc::min {*}$times]
+        set last [tcl::mathfunc::max {*}$times]
+        if { $first < $early - $step / 2.0 && $last + $step <= $late } {
+          clock_trim_insert $delay_pins $buffer_cell ${prefix}_delay_$count
+          incr count
+          incr inserted
+          foreach pin $registers {
+            dict set moved $pin 1
+          }
+        }
+      }
+    }
+    if { $inserted == 0 } {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  set values [lmap pin [clock_trim_sinks $root] { clock_trim_arrival $pin }]
+  puts [format "Clock trim %s: %d delay buffers, registers at %.1f to %.1f ps" \
+    $prefix $count [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Buffers at a root net, ahead of all its loads, until measure returns at
+# least target
+proc clock_root_delay { net_name measure target buffer_cell prefix { limit 24 } } {
+  set block [ord::get_db_block]
+  set count 0
+  while { [set value [uplevel #0 $measure]] < $target } {
+    if { $count == $limit } {
+      error [format "%s: %.1f ps after %d delay buffers, target %.1f ps" $prefix $value $count $target]
+    }
+    set net [$block findNet $net_name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads [clock_trim_pin_name $iterm]
+      }
+    }
+    set driver [clock_trim_driver $net]
+    lassign [$driver getLocation] x y
+    insert_buffer -net $net_name -load_pins [clock_trim_pins $loads] -buffer_cell $buffer_cell \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    estimate_parasitics -placement
+    incr count
+  }
+  puts [format "%s: %d delay buffers, %.1f ps against %.1f ps" $prefix $count $value $target]
+  return $count
+}
+
+# ============================================================================
+# Partitions at the top
+# ============================================================================
+
+# The tree builder took a hard block's clock pin for a register and put 15
+# delay buffers ahead of it (R11). The pins come off their multiplexer's net
+# before the tree and go back after it, each behind a buffer of its own.
+proc part_clock_pins { } {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] && ![string match fakeram* [$master getName]] } {
+      lappend pins [$inst findITerm clk]
+    }
+  }
+  return $pins
+}
+
+proc part_clock_detach { list_file } {
+  set stream [open $list_file w]
+  foreach iterm [part_clock_pins] {
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      error "partition clock pin [clock_trim_pin_name $iterm] is not connected"
+    }
+    puts $stream "[[$iterm getInst] getName] [$net getName]"
+    $iterm disconnect
+  }
+  close $stream
+}
+
+proc part_clock_attach { list_file buffer_cell } {
+  set block [ord::get_db_block]
+  set stream [open $list_file r]
+  set pins {}
+  while { [gets $stream line] >= 0 } {
+    lassign $line inst_name net_name
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm clk]
+    $iterm connect [$block findNet $net_name]
+
+    # Buffer just outside the block's edge beside the pin
+    set pin_box [$iterm getBBox]
+    set box [$inst getBBox]
+    set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+    set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+    set offset [ord::microns_to_dbu 3.0]
+    if { $x - [$box xMin] < [$box xMax] - $x } {
+      set x [expr { [$box xMin] - $offset }]
+    } else {
+      set x [expr { [$box xMax] + $offset }]
+    }
+    estimate_parasitics -placement
+    insert_buffer -load_pins [get_pins $inst_name/clk] -buffer_cell $buffer_cell \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name part_clock_buffer_[llength $pins] -net_name part_clock_[llength $pins]
+    lappend pins $inst_name/clk
+  }
+  close $stream
+  estimate_parasitics -placement
+  return $pins
+}
+
+proc part_clock_insertion { file_name } {
+  set stream [open $file_name r]
+  set text [read $stream]
+  close $stream
+  if { ![regexp {mean ([0-9.]+)} $text -> mean] } {
+    error "no mean clock insertion in $file_name"
+  }
+  return $mean
+}
+
+proc clock_mux_root { pattern } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match $pattern [$inst getName]] } {
+      lappend found $inst
+    }
+  }
+  if { [llength $found] != 1 } {
+    error "[llength $found] clock multiplexers match $pattern"
+  }
+  return [[[lindex $found 0] findITerm Y] getNet]
+}
+
+proc clock_net_driven_pin { pin } {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
+  return [[$iterm getNet] getName]
+}
+
+# In func the partitions' registers, insertion included, meet the top's core
+# tree; in shift group 4's two trees meet each other. Each side only ever
+# gets later, so two passes settle both.
+proc top_clock_balance { part_list insertion_file part_buffer delay_buffer tolerance } {
+  set core_root [[clock_mux_root *u_clk_mux_core.u_cell] getName]
+  set fabric_root [[clock_mux_root *u_clk_mux_fabric.u_cell] getName]
+  set ::clock_core_sinks [clock_trim_sinks [[ord::get_db_block] findNet $core_root]]
+  set ::clock_fabric_sinks [clock_trim_sinks [[ord::get_db_block] findNet $fabric_root]]
+  set ::clock_part_insertion [part_clock_insertion $insertion_file]
+  set parts [part_clock_attach $part_list $part_buffer]
+  puts [format "Top clocks: %d core and %d fabric registers, %d partitions at %.1f ps insertion" \
+    [llength $::clock_core_sinks] [llength $::clock_fabric_sinks] [llength $parts] $::clock_part_insertion]
+
+  set test_mode [get_ports test_mode]
+  for { set pass 0 } { $pass < 2 } { incr pass } {
+    set_case_analysis 0 $test_mode
+    set core [clock_trim_mean $::clock_core_sinks]
+    set latest $core
+    foreach pin $parts {
+      set latest [expr { max($latest, [clock_trim_arrival $pin] + $::clock_part_insertion) }]
+    }
+    puts [format "Top clocks pass %d, func: core %.1f ps, latest partition %.1f ps" $pass $core $latest]
+    if { $latest > $core + $tolerance } {
+      clock_root_delay $core_root {clock_trim_mean $::clock_core_sinks} [expr { $latest - $tolerance / 2.0 }] \
+        $delay_buffer core_clock_delay_$pass
+      set core [clock_trim_mean $::clock_core_sinks]
+    }
+    foreach pin $parts {
+      set ::clock_part_pin $pin
+      clock_root_delay [clock_net_driven_pin $pin] \
+        {expr { [clock_trim_arrival $::clock_part_pin] + $::clock_part_insertion }} \
+        [expr { $core - $tolerance / 2.0 }] $delay_buffer part_clock_delay_${pass}_[lsearch $parts $pin]
+    }
+    unset_case_analysis $test_mode
+
+    set_case_analysis 1 $test_mode
+    set core [clock_trim_mean $::clock_core_sinks]
+    set fabric [clock_trim_mean $::clock_fabric_sinks]
+    puts [format "Top clocks pass %d, group 4: core %.1f ps, fabric %.1f ps" $pass $core $fabric]
+    if { $fabric < $core - $tolerance } {
+      clock_root_delay $fabric_root {clock_trim_mean $::clock_fabric_sinks} [expr { $core - $tolerance / 2.0 }] \
+        $delay_buffer fabric_clock_delay_$pass
+    } elseif { $core < $fabric - $tolerance } {
+      clock_root_delay $core_root {clock_trim_mean $::clock_core_sinks} [expr { $fabric - $tolerance / 2.0 }] \
+        $delay_buffer core_clock_delay_shift_$pass
+    }
+    unset_case_analysis $test_mode
+  }
+}
+
+# A root named as a port, or as the pattern of a clock multiplexer's cell
+proc clock_trim_root { name } {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if { $bterm != "NULL" } {
+    return [$bterm getNet]
+  }
+  return [clock_mux_root $name]
+}
