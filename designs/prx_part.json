@@ -54,8 +54,20 @@
       "tests/cases"
     ],
     "instance": "dut.u_part0",
+    "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=lbt",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=ahb",
+      "+test=mbist",
+      "+test=mbist_fault +sram_stuck",
+      "+test=drain",
+      "+test=config",
+      "+test=errors",
+      "+test=testmode"
     ]
   },
   "flow": {
@@ -69,7 +81,9 @@
   "model": "model/prx_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "fakeram7_128x64"
   ],
   "platform": "asap7",
   "goal": {

@@ -408,6 +408,37 @@ shift cycles ahead of a capture. In mbist mode the BIST controller owns every
 SRAM port and runs at the core clock. BIST is started and read through AHB
 registers.
 
+6.5 Clock trees
+---------------
+
+Each clock multiplexer is an inverter and an AO22 cell of the kit behind its
+wrapper, so that the tree scripts find it by name and no repair changes it.
+The tree builder makes one tree per multiplexer output (per clock port in the
+partition) from BUFx8 and BUFx12 cells on M5 and above. Three corrections
+follow, each measured at the slow corner with OCV derates.
+
+1. Registers that share a trunk net with the tree's own buffers get a leaf
+   buffer of their own, since a long trunk wire at a clock pin breaks the
+   60 ps clock-pin slew limit at TT.
+2. Gated branches and leaves that arrive more than 40 ps ahead of the tree's
+   latest register get delay buffers at their input, one a
+   round. The window leaves half the 80 ps shift-group limit for the
+   difference between the estimated and the routed wires.
+3. The SRAM clock pins come off the tree before it is built and are driven
+   from taps of the finished register tree about 50 ps ahead of the median
+   register, each by a buffer of its own beside the macro (section 4).
+
+At the top, the partitions' clock pins are also taken off before the tree,
+since the tree builder balances a hard block's pin as a register. Each is
+driven by a BUFx12 beside the pin. The partition's abstract gives its mean
+insertion from the pin to its registers, and the partition registers' arrival
+(pin arrival plus insertion) is balanced against the mean of the top's core
+tree within 10 ps, by delay at the root of the core tree when the partitions
+are later and by delay ahead of a pin when they are earlier. In shift, group 4
+spans the core tree and the fabric tree, both fed by ``sclk4``, and the later
+of their means sets the other's root delay. Both balances are repeated once,
+since each only adds delay.
+
 7 Floorplan
 ===========
 

@@ -70,11 +70,13 @@ part_design = {
     "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
     "reset": {"port": "rst_n", "active": "low", "sync": True},
     "bench": {"top": "prx_tb", "files": [name for name in top if name not in partition] + bench_files,
-              "inc": [], "data": ["tests/cases"], "instance": "dut.u_part0", "plusargs": ["+test=workload"]},
+              "inc": [], "data": ["tests/cases"], "instance": "dut.u_part0", "seconds": 40, "plusargs": runs},
     "flow": {"config": "flow/prx_part/config.mk", "sdc": ["constraints/prx_part_func.sdc"]},
     **common,
 }
-part_design["macros"] = ["fakeram_256x128", "fakeram7_64x256"]
+# The partition is tested where it stands, so the bench's top brings its own
+# SRAMs along
+part_design["macros"] = ["fakeram_256x128", "fakeram7_64x256", "fakeram_256x64", "fakeram7_128x64"]
 part_design["goal"] = {"figure": "cells", "claimed": None}
 
 for name, design in (("prx_top", top_design), ("prx_part", part_design)):

@@ -55,6 +55,7 @@ export PLACE_DENSITY       = 0.50
 # Clock tree: the core and fabric trees behind their multiplexers, and the
 # partitions' pins balanced to the core tree with their own insertion
 export CLOCK_TRIM_ROOTS        = *u_clk_mux_core.u_cell *u_clk_mux_fabric.u_cell
+export CLOCK_TRIM_CASE         = test_mode 0
 export PART_CLOCK_INSERTION    = $(PART_VIEWS)/prx_part_clock_slow.txt
 export PART_CLOCK_BUFFER       = BUFx12_ASAP7_75t_L
 export CLOCK_BALANCE_TOLERANCE = 10

@@ -176,12 +176,6 @@ proc clock_trim_insert { pins buffer_cell name } {
     -location [clock_trim_location $pins] -buffer_name $name -net_name ${name}_net
 }
 
-proc clock_trim_percentile { values fraction } {
-  set sorted [lsort -real $values]
-  set index [expr { int($fraction * ([llength $sorted] - 1)) }]
-  return [lindex $sorted $index]
-}
-
 # Registers that share a net with the tree's own buffers sit on a long trunk
 # wire, which broke the 60 ps clock-pin slew at TT in R12: each such group
 # gets a buffer of its own beside it.
@@ -198,20 +192,25 @@ proc clock_trim_trunk_loads { root buffer_cell prefix } {
 }
 
 # Delay every unit whose earliest register is more than window below the
-# late arrival (the 99th percentile, so that a few late pins do not set it),
-# a buffer a round, without pushing its latest register past the late mark
-proc clock_trim_tree { root window buffer_cell step prefix { rounds 8 } } {
+# latest register, a buffer a round, without pushing its own latest register
+# past that mark. With the 99th percentile as the mark, 1% of the partition's
+# registers stayed up to 28 ps above it. The routed database is trimmed
+# again from extracted arrivals (parasitics spef), where each new net is
+# timed without wire.
+proc clock_trim_tree { root window buffer_cell step prefix { rounds 8 } { parasitics placement } } {
   set ::clock_trim_start [clock seconds]
   set count 0
   for { set round 0 } { $round < $rounds } { incr round } {
-    estimate_parasitics -placement
+    if { $parasitics == "placement" } {
+      estimate_parasitics -placement
+    }
     set sinks [clock_trim_sinks $root]
     set arrival [dict create]
     foreach pin $sinks {
       dict set arrival $pin [clock_trim_arrival $pin]
     }
     set values [dict values $arrival]
-    set late [clock_trim_percentile $values 0.99]
+    set late [tcl::mathfunc::max {*}$values]
     set early [expr { $late - $window }]
     puts [format "Clock trim %s round %d: %d registers, %.1f to %.1f ps, late mark %.1f ps, %d s" \
       $prefix $round [llength $sinks] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $late \
@@ -254,7 +253,9 @@ proc clock_trim_tree { root window buffer_cell step prefix { rounds 8 } } {
       break
     }
   }
-  estimate_parasitics -placement
+  if { $parasitics == "placement" } {
+    estimate_parasitics -placement
+  }
   set values [lmap pin [clock_trim_sinks $root] { clock_trim_arrival $pin }]
   puts [format "Clock trim %s: %d delay buffers, registers at %.1f to %.1f ps" \
     $prefix $count [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
@@ -262,11 +263,12 @@ proc clock_trim_tree { root window buffer_cell step prefix { rounds 8 } } {
 
 # Buffers at a root net, ahead of all its loads, until measure returns at
 # least target
-proc clock_root_delay { net_name measure target buffer_cell prefix { limit 24 } } {
+proc clock_root_delay { net_name measure target buffer_cell prefix { limit 40 } } {
   set block [ord::get_db_block]
   set count 0
   while { [set value [uplevel #0 $measure]] < $target } {
     if { $count == $limit } {
+      orfs_write_db $::env(RESULTS_DIR)/4_1_cts_balance_failed.odb
       error [format "%s: %.1f ps after %d delay buffers, target %.1f ps" $prefix $value $count $target]
     }
     set net [$block findNet $net_name]
@@ -293,8 +295,11 @@ proc clock_root_delay { net_name measure target buffer_cell prefix { limit 24 } 
 # ============================================================================
 
 # The tree builder took a hard block's clock pin for a register and put 15
-# delay buffers ahead of it (R11). The pins come off their multiplexer's net
-# before the tree and go back after it, each behind a buffer of its own.
+# delay buffers ahead of it (R11); with the pin taken off, it balanced the
+# partition's multiplexer input in the same way, 45 buffers deep. So the
+# functional clock input (A1 of the AO22) of each multiplexer that feeds a
+# partition comes off before the tree and goes back after it, and each pin
+# then gets a buffer of its own.
 proc part_clock_pins { } {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -313,8 +318,13 @@ proc part_clock_detach { list_file } {
     if { $net == "NULL" } {
       error "partition clock pin [clock_trim_pin_name $iterm] is not connected"
     }
-    puts $stream "[[$iterm getInst] getName] [$net getName]"
-    $iterm disconnect
+    set mux [clock_trim_driver $net]
+    if { $mux == "NULL" || ![string match AO22* [[$mux getMaster] getName]] } {
+      error "partition clock pin [clock_trim_pin_name $iterm] is not driven by a clock multiplexer"
+    }
+    set input [$mux findITerm A1]
+    puts $stream "[[$iterm getInst] getName] [$mux getName] [[$input getNet] getName]"
+    $input disconnect
   }
   close $stream
 }
@@ -324,13 +334,12 @@ proc part_clock_attach { list_file buffer_cell } {
   set stream [open $list_file r]
   set pins {}
   while { [gets $stream line] >= 0 } {
-    lassign $line inst_name net_name
-    set inst [$block findInst $inst_name]
-    set iterm [$inst findITerm clk]
-    $iterm connect [$block findNet $net_name]
+    lassign $line inst_name mux_name net_name
+    [[$block findInst $mux_name] findITerm A1] connect [$block findNet $net_name]
 
     # Buffer just outside the block's edge beside the pin
-    set pin_box [$iterm getBBox]
+    set inst [$block findInst $inst_name]
+    set pin_box [[$inst findITerm clk] getBBox]
     set box [$inst getBBox]
     set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
     set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]

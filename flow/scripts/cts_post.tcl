@@ -7,12 +7,19 @@ source $::env(PRX_SCRIPTS)/clock_balance.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Register trees
+# Register trees, timed in the mode that CLOCK_TRIM_CASE names
+if { [env_var_exists_and_non_empty CLOCK_TRIM_CASE] } {
+  lassign $::env(CLOCK_TRIM_CASE) port value
+  set_case_analysis $value [get_ports $port]
+}
 foreach name $::env(CLOCK_TRIM_ROOTS) {
   set prefix clock_trim_[regsub -all {[^A-Za-z0-9]+} [string trim $name *] _]
   clock_trim_trunk_loads [clock_trim_root $name] $::env(CLOCK_LEAF_BUFFER) $prefix
   clock_trim_tree [clock_trim_root $name] $::env(CLOCK_TRIM_WINDOW) $::env(CLOCK_TRIM_BUFFER) \
     $::env(CLOCK_TRIM_STEP) $prefix
+}
+if { [env_var_exists_and_non_empty CLOCK_TRIM_CASE] } {
+  unset_case_analysis [get_ports $port]
 }
 
 # Partitions against the top's trees
@@ -23,6 +30,14 @@ if { [env_var_exists_and_non_empty PART_CLOCK_INSERTION] } {
 
 # SRAMs last, on taps of the finished trees
 sram_clock_attach $::env(RESULTS_DIR)/sram_clocks.txt $::env(SRAM_CLOCK_EARLY)
+
+# Clock multiplexers stay as they are, so that no repair clones or resizes
+# them. The tree builder itself must be free to buffer their inputs.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match *u_clk_mux_*.u_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
 
 # The stock repair after the tree is skipped, so that it sees the SRAMs on
 # their taps and the port budgets that follow the tree

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_pre.tcl : clocks, SRAM and partition clock pins ready for the tree
+# cts_pre.tcl : clocks, SRAM and partition clock pins ready for CTS
 # ============================================================================
 
 # The tree builder stops on two clocks at one source (CTS-0114); the flow
@@ -12,13 +12,6 @@ foreach clock [all_clocks] {
     delete_clock $clock
   } else {
     lappend sources $source
-  }
-}
-
-# Clock multiplexers stay as placed, so that no repair clones or resizes them
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [string match *u_clk_mux_*.u_* [$inst getName]] } {
-    $inst setDoNotTouch 1
   }
 }
 
