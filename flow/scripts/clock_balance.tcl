@@ -447,3 +447,43 @@ proc clock_trim_root { name } {
   }
   return [clock_mux_root $name]
 }
+
+# The tree builder clones the buffer that a generated clock is created on
+# (clone_1_u_test.u_sclk_buf4.u_cell) and hangs part of its loads on the
+# clone, which carries no clock: in shift the core tree then had no sclk4.
+# Every clone of such a buffer is merged back into it.
+proc clock_anchor_merge { } {
+  set block [ord::get_db_block]
+  set anchors {}
+  foreach clock [all_clocks] {
+    foreach pin [get_property $clock sources] {
+      if { [get_property $pin is_port] } {
+        continue
+      }
+      lappend anchors [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  set merged 0
+  foreach inst [$block getInsts] {
+    if { ![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original_name] } {
+      continue
+    }
+    if { [lsearch -exact $anchors $original_name] < 0 } {
+      continue
+    }
+    set original [clock_trim_output [$block findInst $original_name]]
+    set clone_output [clock_trim_output $inst]
+    set clone_net [$clone_output getNet]
+    foreach iterm [$clone_net getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm disconnect
+        $iterm connect [$original getNet]
+      }
+    }
+    puts "Clock anchor [$inst getName] merged into $original_name"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $clone_net
+    incr merged
+  }
+  return $merged
+}

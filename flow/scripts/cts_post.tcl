@@ -4,6 +4,7 @@
 
 source $::env(PRX_SCRIPTS)/sram_clock.tcl
 source $::env(PRX_SCRIPTS)/clock_balance.tcl
+clock_anchor_merge
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
