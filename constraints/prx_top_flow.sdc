@@ -32,3 +32,17 @@ source $constraints/prx_top_test.sdc
 set straps [get_ports {test_mode mbist_mode}]
 set_max_delay 4715 -from $straps
 set_false_path -hold -from $straps
+
+# At an output port the bound would meet the port's own budget, which counts
+# from a clock edge the strap never launches on: test_mode reaches scan_out
+# and scan_clk_out only through their gates, held constant in every mode.
+# Without this, repair after the tree spent its time on 64 such ports at
+# -611 ps (R15).
+set_false_path -from $straps -to [all_outputs]
+
+# Forwarded shift clock
+# scan_clk_out takes its edge from the tap of the core tree that meets the
+# registers' mean (flow/scripts/clock_balance.tcl). Hold repair would add
+# delay to that clock itself, so the flow leaves its hold to the sign-off
+# modes, which still judge it.
+set_false_path -hold -to [get_ports scan_clk_out]

@@ -487,3 +487,53 @@ proc clock_anchor_merge { } {
   }
   return $merged
 }
+
+# A forwarded clock leaves from the shift clock's source buffer, 600 ps ahead
+# of the registers it stands for, which breaks its own port budget. The
+# gate in front of the port takes its clock from the tap of the register
+# tree whose arrival, plus the gate and the wire to the port, meets the
+# registers' mean.
+proc forwarded_clock_tap { port_name root registers { rounds 3 } { tolerance 15.0 } } {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port_name] getNet]
+
+  # The gate ahead of the port, past any port buffers
+  for { set depth 0 } { $depth < 8 } { incr depth } {
+    set gate [clock_trim_driver $net]
+    if { $gate == "NULL" } {
+      error "$port_name has no driver"
+    }
+    if { ![regexp {^(BUF|HB)} [[$gate getMaster] getName]] } {
+      break
+    }
+    set net [[$gate findITerm A] getNet]
+  }
+  set clock_pin ""
+  foreach iterm [$gate getITerms] {
+    if { [$iterm isInputSignal] && [llength [get_property [get_pins [clock_trim_pin_name $iterm]] clocks]] > 0 } {
+      set clock_pin $iterm
+    }
+  }
+  if { $clock_pin == "" } {
+    error "the gate ahead of $port_name has no clock input"
+  }
+  set pin_name [clock_trim_pin_name $clock_pin]
+  set output_name [clock_trim_pin_name [clock_trim_output $gate]]
+  set target [clock_trim_mean $registers]
+  set x [[$gate getBBox] xMin]
+  set y [[$gate getBBox] yMin]
+
+  for { set round 0 } { $round <= $rounds } { incr round } {
+    set arrival [clock_trim_arrival $output_name]
+    set offset [expr { $arrival - [clock_trim_arrival $pin_name] }]
+    puts [format "Forwarded clock %s: round %d, gate output at %.1f ps, registers' mean %.1f ps" \
+      $port_name $round $arrival $target]
+    if { abs($arrival - $target) <= $tolerance || $round == $rounds } {
+      break
+    }
+    lassign [closest_tap [$root getName] $x $y $target 0.4 $offset] tap tap_net
+    $clock_pin disconnect
+    $clock_pin connect [$block findNet $tap_net]
+    estimate_parasitics -placement
+  }
+}

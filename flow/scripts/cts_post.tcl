@@ -29,6 +29,14 @@ if { [env_var_exists_and_non_empty PART_CLOCK_INSERTION] } {
     $::env(PART_CLOCK_BUFFER) $::env(CLOCK_DELAY_BUFFER) $::env(CLOCK_BALANCE_TOLERANCE)
 }
 
+# Forwarded shift clock on the core tree, timed in shift
+if { [env_var_exists_and_non_empty FORWARDED_CLOCK_PORT] } {
+  set_case_analysis 1 [get_ports test_mode]
+  set root [clock_trim_root *u_clk_mux_core.u_cell]
+  forwarded_clock_tap $::env(FORWARDED_CLOCK_PORT) $root [clock_trim_sinks $root]
+  unset_case_analysis [get_ports test_mode]
+}
+
 # SRAMs last, on taps of the finished trees
 sram_clock_attach $::env(RESULTS_DIR)/sram_clocks.txt $::env(SRAM_CLOCK_EARLY)
 
@@ -39,6 +47,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setDoNotTouch 1
   }
 }
+
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_trees.odb
 
 # The stock repair after the tree is skipped, so that it sees the SRAMs on
 # their taps and the port budgets that follow the tree

@@ -75,8 +75,80 @@ proc eco_signal_nets { block } {
   return $nets
 }
 
+# A routed net held as special wiring, a copy of its own wire, is seen by
+# the router as fixed metal and left alone. Its route guides are set aside
+# meanwhile, because the router checks every net's guides against its pins,
+# special or not (DRT-0218).
+proc eco_hold_net { net } {
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $piece] } {
+      set shape [$piece cget -shape]
+      if { ![$shape isVia] } {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] NONE
+      } elseif { [$shape getTechVia] != "NULL" } {
+        set point [$piece cget -point]
+        odb::dbSBox_create $swire [$shape getTechVia] [$point getX] [$point getY] NONE
+      } else {
+        set point [$piece cget -point]
+        odb::dbSBox_create $swire [$shape getVia] [$point getX] [$point getY] NONE
+      }
+    }
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  dict set ::eco_guides [$net getName] $guides
+  $net clearGuides
+  $net setSpecial
+}
+
+proc eco_release_net { net } {
+  if { ![$net isSpecial] } {
+    return
+  }
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  foreach guide [dict get $::eco_guides [$net getName]] {
+    lassign $guide layer via_layer box congested jumper to_term
+    set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $copy setIsJumper $jumper
+    $copy setIsConnectedToTerm $to_term
+  }
+  $net clearSpecial
+}
+
+# Whether a wire has a shape in one of the given bins
+proc eco_wire_near { wire bins size } {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $paths begin $wire
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $piece] } {
+      set shape [$piece cget -shape]
+      for { set x [expr { [$shape xMin] / $size }] } { $x <= [$shape xMax] / $size } { incr x } {
+        for { set y [expr { [$shape yMin] / $size }] } { $y <= [$shape yMax] / $size } { incr y } {
+          if { [dict exists $bins $x,$y] } {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # Detailed route; a pin left without access point (DRT-1231) gets its net
-# cleared and the route is run again
+# released, cleared and routed again
 proc eco_detailed_route { arguments log_file } {
   set block [ord::get_db_block]
   for { set attempt 1 } { 1 } { incr attempt } {
@@ -96,6 +168,7 @@ proc eco_detailed_route { arguments log_file } {
         error "DRT-1231 on $pin, which has no net"
       }
       puts "ECO: DRT-1231 on $pin, wires of [$net getName] removed"
+      eco_release_net $net
       if { [$net getWire] != "NULL" } {
         odb::dbWire_destroy [$net getWire]
       }
@@ -214,6 +287,7 @@ check_placement -verbose
 # Cell changes
 set added 0
 set resized 0
+set eco_cells {}
 set instances_after [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -221,8 +295,10 @@ foreach inst [$block getInsts] {
   dict set instances_after $name $master
   if { ![dict exists $instances_before $name] } {
     incr added
+    lappend eco_cells $inst
   } elseif { [dict get $instances_before $name] != $master } {
     incr resized
+    lappend eco_cells $inst
   }
 }
 set removed 0
@@ -269,6 +345,39 @@ file delete $drc_report
 set route_arguments [concat [list -output_drc $drc_report -output_maze $eco_results/maze.log] $route_arguments]
 set route_log $eco_reports/6_eco_route.log
 
+# Unchanged routed nets are held while the router runs. Left regular, the
+# whole block was routed again in incremental mode, and the router grew past
+# 27 GB within a fifth of its first pass on this partition. Signal nets
+# with a shape in the 1 um bins on or next to a new or resized cell stay
+# regular, so that the router can move them off the new pins. Clock nets
+# are held.
+set bin_size [$block getDbUnitsPerMicron]
+set eco_bins [dict create]
+foreach inst $eco_cells {
+  set box [$inst getBBox]
+  for { set x [expr { [$box xMin] / $bin_size - 1 }] } { $x <= [$box xMax] / $bin_size + 1 } { incr x } {
+    for { set y [expr { [$box yMin] / $bin_size - 1 }] } { $y <= [$box yMax] / $bin_size + 1 } { incr y } {
+      dict set eco_bins $x,$y 1
+    }
+  }
+}
+set ::eco_guides [dict create]
+set held {}
+set near 0
+foreach net [eco_signal_nets $block] {
+  if { [$net getWire] == "NULL" } {
+    continue
+  }
+  if { ![dict exists $clock_before [$net getName]]
+       && [eco_wire_near [$net getWire] $eco_bins $bin_size] } {
+    incr near
+    continue
+  }
+  eco_hold_net $net
+  lappend held $net
+}
+puts "ECO: [llength $held] routed nets held, $near near the new cells left to the router"
+
 eco_detailed_route $route_arguments $route_log
 if { !$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
   set iteration 0
@@ -279,6 +388,9 @@ if { !$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_
     eco_detailed_route $route_arguments $route_log
     incr iteration
   }
+}
+foreach net $held {
+  eco_release_net $net
 }
 set antenna_violations [check_antennas -report_file $eco_reports/drt_antennas.log]
 
@@ -315,6 +427,9 @@ log_cmd filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# Written ahead of extraction, which leaves its RC network in the database
+eco_write_outputs $eco_results
+
 define_process_corner -ext_model_index 0 X
 log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $eco_results/6_1_fill.spef
@@ -327,8 +442,6 @@ set after [eco_figures]
 report_check_types -max_slew -max_capacitance -violators > $eco_reports/6_eco_after_electrical.rpt
 report_checks -path_delay max -group_path_count 20 -format end -digits 1 > $eco_reports/6_eco_after_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $eco_reports/6_eco_after_hold.rpt
-
-eco_write_outputs $eco_results
 
 # Before and after
 puts [format "%-28s %12s %12s" figure before after]
