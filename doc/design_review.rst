@@ -34,14 +34,17 @@ R7     high      A valid-only LBT port loses an outcome sent during a core      
 R8     high      A core reset with an AHB table write in flight leaves the        Four-phase level handshake; each reset clears the other side's    bench ``ahb`` and ``fabric_reset``
                  request raised, so the failed write is done later and ends the   state; ERROR only after the acknowledge falls.
                  next access early.
-R9     medium    Group 4 spans the ``clk`` and ``hclk`` trees; unbalanced, its    The ``hclk`` tree is balanced to the ``clk`` tree behind its      project skew script in shift mode
-                 skew exceeds 80 ps and lands on shift hold.                      multiplexer.                                                      (not yet run)
-R10    high      At 1.4 W/mm2 with checkerboard bumps the bump-to-partition       Shares of 0.4% (partition) and 2.0% (top) at 1.0 times power;     sign-off ir at both levels (not
-                 drop is about 2.0%, over the planned 1.7% top share.             M8 and M9 straps sized under the bump lands.                      yet run)
+R9     medium    Group 4 spans the ``clk`` and ``hclk`` trees; unbalanced, its    The ``hclk`` tree is balanced to the ``clk`` tree behind its      project skew script in shift
+                 skew exceeds 80 ps and lands on shift hold.                      multiplexer.                                                      mode; tree means met within 1 ps
+                                                                                                                                                    at CTS (run R15)
+R10    high      At 1.4 W/mm2 with checkerboard bumps the bump-to-partition       Shares of 0.4% (partition) and 2.0% (top) at 1.0 times power;     sign-off ir at the partition:
+                 drop is about 2.0%, over the planned 1.7% top share.             M8 and M9 straps sized under the bump lands.                      0.52% and 0.60% against 0.4%
+                                                                                                                                                    (R13); the top not yet run
 R11    medium    Six one-edge macros need 392 um of pin edge; two edges of a      Macros on three edges or in pairs facing a shared logic strip,    partition placement, runs R05
                  150 um partition give 283 um.                                    no rotation.                                                      and R07, pictures in ``runs/``
-R12    high      About 1,200 SRAM inputs per partition need 55 ps of hold, so     SRAM clock pins driven from an early tap of the register tree.    project hold-buffer script after
-                 hold buffers reach 11.6 to 13.5% of cell area.                                                                                     routing (not yet run)
+R12    high      About 1,200 SRAM inputs per partition need 55 ps of hold, so     SRAM clock pins driven from an early tap of the register tree.    SRAM taps within 23 ps of target
+                 hold buffers reach 11.6 to 13.5% of cell area.                                                                                     (R14); hold buffers 4.59% of
+                                                                                                                                                    area, routed partition (R10)
 S1     high      After one slot, DATA(3) needs PILOT(4) of a later slot that may  With one sector-slot outstanding, a DATA period drains: it is     bench ``drain``
                  never come, so the last sector's data stays upstream.            equalized with its own weights and the stream restarts with two
                                                                                   PILOT periods.
@@ -50,10 +53,10 @@ S2     high      An LBT outcome arriving with the first PILOT element is left   
 S3     high      A core reset alone clears the configuration copy, and traffic    After a core reset the fabric sends the configuration again;      bench ``core_reset``
                  resumes with defaults while the registers read programmed        the ready outputs stay low until the copy is loaded.
                  values.
-S4     medium    No pin gives the phase of the divided shift clocks, so the       ``sclk4`` leaves on ``scan_clk_out``; the tester's drive and      scan shift simulation (not yet
-                 tester can drive ``scan_in`` on the capturing edge.              strobe times are given from its rising edge.                      run)
+S4     medium    No pin gives the phase of the divided shift clocks, so the       ``sclk4`` leaves on ``scan_clk_out``; the tester's drive and      scan shift simulation on placed
+                 tester can drive ``scan_in`` on the capturing edge.              strobe times are given from its rising edge.                      netlists (``netlist_sim.py``)
 S5     medium    The ready outputs are driven from the metastable first           Third synchronizer stage; the readies fall with stage 2.          review of ``prx_test``; crossings
-                 stage of the reset synchronizer.                                                                                                   check (not yet run)
+                 stage of the reset synchronizer.                                                                                                   check passed (R12, R13)
 S6     medium    A read caught by a core reset completes with OKAY and zero       The core's read data register has no reset; a read whose          bench ``ahb``
                  data.                                                            acknowledge has reached the fabric ends with OKAY and its data.
 =====  ========  ===============================================================  ================================================================  ==================================

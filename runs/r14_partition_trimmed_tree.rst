@@ -41,3 +41,43 @@ as its late mark, and the arrivals after routing spread further than the
 estimates (R10: 123 ps estimated on the final netlist against 128 ps
 extracted, and 92 ps at the tree). The setup margin made repair after the
 tree and after global routing run 30 and 72 minutes.
+
+Detailed routing ended with no violations after 2 h 2 min on 8 threads, and
+the flow's final report, with the extracted parasitics read for each
+corner, gives the routed figures below.
+
+.. code-block:: text
+
+  setup_wns_ps_slow            10.1
+  hold_wns_ps_fast             -19.7
+  hold_tns_ps_fast             -944.2
+  cells                        78363
+  cell_area_um2                10369.5
+  slvt_pct                     22.2
+  router_violations            0
+
+=============================  ================  ================
+Routed figure                  R10               R14
+=============================  ================  ================
+Setup WNS at SS                -4.2 ps           +10.1 ps
+Hold WNS at FF                 +1.7 ps           -19.7 ps
+Slew over the limit (flow)     45 pins (R12)     none
+Hold buffers, share of area    4.59%             4.25%
+SLVT share of cells            21.2%             22.2%
+Register clock spread at SS    128 ps            111 ps
+=============================  ================  ================
+
+Every hold miss lies at the data inputs of ``u_cov0.u_macro``. Its clock
+buffer hangs on ``delaybuf_8_clk``, 162 um away, and the routed wire makes
+the SRAM clock arrive 33 ps after the register that launches into it at FF,
+where the estimate had put it 23 ps late at SS. The clock spread comes from
+the covariance unit's gated tree, which arrives about 40 ps earlier routed
+than estimated (347 ps against 387 ps), while the late leaves stay at 440 to
+458 ps. A trim on estimated wires cannot reach that: the next step is the
+same trim on the routed database with extracted arrivals, together with
+hold repair at the SRAM inputs and a limit on the distance from an SRAM to
+its tap, as a scripted ECO stage. The spread was measured in an OpenROAD
+session of its own on ``6_final.odb`` with ``6_final.spef`` and the SDC's
+derates, not by the project's skew script, which needs the routed top; the
+hold-buffer and SLVT shares come from ``scripts/cell_share.py``.
+

@@ -451,10 +451,18 @@ proc clock_trim_root { name } {
 # The tree builder clones the buffer that a generated clock is created on
 # (clone_1_u_test.u_sclk_buf4.u_cell) and hangs part of its loads on the
 # clone, which carries no clock: in shift the core tree then had no sclk4.
-# Every clone of such a buffer is merged back into it.
+# A development tree cloned a clock multiplexer the same way, with its
+# clock input left open (R11). Every clone of such a cell is merged back
+# into it. Holding the multiplexers with dont_touch instead stopped repair
+# after global routing, which must buffer their select nets (RSZ-3006).
 proc clock_anchor_merge { } {
   set block [ord::get_db_block]
   set anchors {}
+  foreach inst [$block getInsts] {
+    if { [string match *u_clk_mux_*.u_cell [$inst getName]] } {
+      lappend anchors [$inst getName]
+    }
+  }
   foreach clock [all_clocks] {
     foreach pin [get_property $clock sources] {
       if { [get_property $pin is_port] } {

@@ -40,14 +40,6 @@ if { [env_var_exists_and_non_empty FORWARDED_CLOCK_PORT] } {
 # SRAMs last, on taps of the finished trees
 sram_clock_attach $::env(RESULTS_DIR)/sram_clocks.txt $::env(SRAM_CLOCK_EARLY)
 
-# Clock multiplexers stay as they are, so that no repair clones or resizes
-# them. The tree builder itself must be free to buffer their inputs.
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [string match *u_clk_mux_*.u_* [$inst getName]] } {
-    $inst setDoNotTouch 1
-  }
-}
-
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_trees.odb
 
 # The stock repair after the tree is skipped, so that it sees the SRAMs on

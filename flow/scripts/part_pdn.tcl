@@ -12,7 +12,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# M5 straps centred on the core, so that neither edge lies more than half a
+# pitch from one. With the first strap at 0.3 um the east edge was 4.0 um
+# from the last, and the rails there dropped 0.60% (R13).
+set core_width [ord::dbu_to_microns [[ord::get_db_core] dx]]
+set strap_offset [expr { round(fmod($core_width, 5.4) / 2.0 / 0.012) * 0.012 }]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
