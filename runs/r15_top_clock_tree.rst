@@ -51,3 +51,38 @@ static straps met the 4 ns output budgets of ``scan_out`` and
 ``scan_clk_out`` (64 ports at -611 ps), which repair cannot help: the flow
 SDC now declares the straps false to the output ports, with its reason.
 The run took that SDC from the tree on; its placement had the older one.
+
+Repair after the tree then met setup on all but one enable,
+``u_egress.u_out_gate.u_icg/ENA`` at -21.7 ps, and put in 3,212 hold
+buffers. In this run it ran in a session resumed from the trees' database
+(``4_1_cts_trees.odb``) with the same commands as the tree step, after the
+first attempt had spent its time on the strap ports.
+
+Global routing did not converge with the stock 30 congestion iterations.
+Its overflow, all at the centre of the spine where the four partitions'
+``in_``, ``out_`` and ``coef_`` pins meet the splitter and the merge, grew
+from 21,615 in 123 cells at iteration 10 to 58,204 in a second round,
+which spread into cells over the partitions that have no horizontal
+capacity at all. The run was stopped. With congestion allowed and ten
+iterations a round, the router released the non-default rules of the
+egress clock nets and ended at no overflow.
+
+.. code-block:: text
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M3              950562        407353           42.85%             0 /  0 /  0
+  M5              709188        220819           31.14%             0 /  0 /  0
+  Total          4069351       1058806           26.02%             0 /  0 /  0
+  [ERROR RSZ-3006] Failed to insert buffer before loads for net u_test.u_clk_mux_core.select_func
+
+Repair after global routing then stopped, because the tree step had held
+the clock multiplexers with dont_touch and repair had to buffer their
+select net. The multiplexers are no longer held (their clones are merged
+back instead), and global routing was repeated with the hold released by a
+hook of the run. It ended again at no overflow, with setup at -46.8 ps
+on 22 endpoints, all behind the enable of ``u_egress.u_out_gate`` (TNS
+-313.7 ps), and hold met after 414 more hold buffers. The top has no
+detailed routing, GDS or sign-off run yet.
+The spine centre needs its pins spread along the spine edge, or a wider
+centre, before the top is placed again.
+

@@ -7,7 +7,8 @@ record. Timing is at SS with scan flip-flops and 5% derates, at the stage
 reached: ideal clocks and placement parasitics up to global placement,
 propagated clocks after the clock tree, extracted parasitics after
 detailed routing. Hold is the worst hold slack at FF. DRC is the router's
-violation count; the sign-off decks have not judged any level yet.
+violation count; the sign-off deck's results are in the records of the
+sign-off runs.
 
 =====  =========  ============  =====================  =========  ==========  ======  ========  =====  ========  ==========================================
 Run    Level      TAPS, source  Stage reached          WNS (ps)   TNS (ns)    Hold    Overflow  DRC    Cells     Record
@@ -23,6 +24,9 @@ R09    prx_top    3, ddb4978    global placement       -24.5      -0.05       n/
 R10    prx_part   3, ddb4978    GDS                    -4.2       -0.009      +1.7    0         0      78,599    ``r10_partition_clock_tree.rst``
 R11    prx_top    3, ddb4978    clock tree (stopped)   -481.7     -192.8      n/a     n/a       n/a    n/a       ``r11_top_clock_tree.rst``
 R12    prx_part   3, ddb4978    sign-off run           -4.2       -0.009      met     n/a       n/a    78,599    ``r12_partition_signoff.rst``
+R13    prx_part   3, ddb4978    sign-off run           -4.2       -0.009      met     n/a       n/a    78,599    ``r13_partition_signoff_again.rst``
+R14    prx_part   3, 65bc39f    GDS                    +10.1      0           -19.7   0         0      78,363    ``r14_partition_trimmed_tree.rst``
+R15    prx_top    3, 65bc39f    global routing         -46.8      -0.31       +10.0   0         n/a    n/a       ``r15_top_clock_tree.rst``
 =====  =========  ============  =====================  =========  ==========  ======  ========  =====  ========  ==========================================
 
 R03 and R04 ran on the working sources before the first commit of the

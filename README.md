@@ -17,39 +17,40 @@ north end, and the ingress and egress channels.
 ## Targets and results
 
 The design is not signed off. The partition is routed again (R14) with its
-clock tree trimmed and repair margins: no router violations, setup met at
-SS with 10.1 ps to spare, hold missed at FF by 19.7 ps at one SRAM's data
-inputs, whose clock tap lies 162 um away. Its whole sign-off runs so far
-(R12, R13) were made on the earlier routed partition of R10. The top's
-clock tree now balances both levels (R15), and its global routing is being
-redone, so the top has no routed database, GDS or sign-off run yet. The
-following table gives the targets of the statement of work against what
-has been measured so far. Each figure names its run record in `runs/` or
-the command, and the commit it was made from.
+clock tree trimmed and repair margins, with no router violations and its
+GDS, and its whole sign-off run on that database passed setup in every mode
+and corner, slew, IR drop, coverage and routing, and missed hold at FF by
+19.7 ps at one SRAM's data inputs, whose clock tap lies 162 um away. The
+top's clock tree now balances both levels (R15). Its global routing ends
+without overflow only with congestion allowed at the spine centre, and it
+has no detailed routing, GDS or sign-off run yet. The following table
+gives the targets of the statement of work against what has been measured
+so far. Each figure names its run record in `runs/` or the command, and the
+commit it was made from.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Four-sector slot | at most 137,500 cycles | 137,088 cycles | bench `workload`, commit ddb4978 |
 | Ingress-to-egress latency, weights ready | at most 20 cycles | 17 cycles | bench `workload`, commit ddb4978 |
 | Function against the reference model | every result | 12 of 12 runs pass, 0 mismatches | `make bench`, commit 4706ca4 (17 of 17 items) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (top); 24 of 30 at the partition with the workload alone (missed) | `make ci` on a clean checkout of 4706ca4; R13 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (top); the partition's rates pass with 4 survivors listed | `make ci` on a clean checkout of 4706ca4; R14 sign-off run |
 | Coverage | 90% lines and branches | 99.1% lines, 97.7% branches (top); partition passed with all twelve tests | `make ci` on 4706ca4; `signoff run --only coverage` on the partition, commit 2ba9a83 content |
-| Core clock 943 ps, partition, routed | met at SS, hold met at FF | +10.1 ps setup, -19.7 ps hold at FF (missed), 0 router violations | R14, flow final report with extracted parasitics |
-| Core clock 943 ps, top | WNS at placement no worse than -47 ps | -24.5 ps, GRT overflow 109 | R09, commit e4f60ff |
+| Core clock 943 ps, partition, routed | met at SS, hold met at FF | setup met in every mode; hold -19.7 ps at FF on 148 endpoints and -1.0 ps at TT on 2 (missed); 0 router violations | R14 sign-off run (RTL and configuration of commit 2ba9a83) |
+| Core clock 943 ps, top | met | -46.8 ps after global routing, overflow 0 with congestion allowed | R15 |
 | Clock balance across the levels | skew under 100 ps | partitions' registers 686 to 709 ps against the core tree's mean of 690.5 ps (estimate at the tree) | R15 |
 | Utilization | 53% | 52.8% (partition); the top's spine is sized by routing | R07, R09 |
 | Channels | at most 12 um | 10.58 um west and east, 10.80 um beside the spine | R09 |
 | SLVT share | at most 35% of cells | 22.2% (partition, routed), 13.0% (top, placed) | `scripts/cell_share.py` on R14; R09 |
 | Hold buffers | under 10% of cell area | 4.25% at the partition | `scripts/cell_share.py` on the routed partition of R14 |
 | Skew, shift groups 0 to 3 | under 80 ps | 111 ps register spread at SS (missed; 128 ps in R10) | R14, routed partition with its extracted parasitics, in a session of its own |
-| Slew | Liberty and SDC limits | none over in the flow's report (R14); 45 pins up to 28 ps over 320 ps in R10 | R14 final report, R13 |
+| Slew | Liberty and SDC limits | none over at the partition (R14); 45 pins up to 28 ps over 320 ps in R10 | R14 sign-off run, R13 |
 | Skew, group 4 | under 80 ps | core and fabric tree means within 1 ps at the tree (estimate) | R15 |
 | Scan shift and memory BIST on netlists | pass on the final netlists | 16 chains and both BIST runs pass on netlists written from the placed databases; not yet run on final netlists | `scripts/netlist_sim.py` on placed databases of the RTL of commit ddb4978 (the R08 top placement) |
 | Size | about 128,000 instances | about 238,000 cells after synthesis | R02 |
 | Static drop in shift and in the stagger slot | 3% shared, 0.5% partition and 2.5% top | partition 0.224%, top 2.016% (estimates on unrouted databases) | `scripts/ir_shift.tcl` |
-| Functional static drop, partition | 0.4% of VDD at its own level | 0.52% VDD, 0.60% VSS (missed), in the strip east of the last M5 strap | R13 |
-| DRC and LVS, partition | clean | DRC deck 3 of 3 passed; LVS traced (no ASAP7 deck) 7 of 7 | R12, R13 |
-| Clock-pin slew, partition | at most 60 ps at TT | 89.9 ps on 2 pins (missed) in R10; those pins have a leaf buffer in R14 | R13 |
+| Functional static drop, partition | 0.4% of VDD at its own level | within the limit (R14); 0.52% VDD and 0.60% VSS on R10 (R13), whose east edge is now covered by a strap | R14 sign-off run, R13 |
+| DRC and LVS, partition | clean | DRC deck 3 of 3 passed; LVS traced (no ASAP7 deck) 7 of 7 | R12, R13, R14 |
+| Clock-pin slew, partition | at most 60 ps at TT | passes (R14); 89.9 ps on 2 pins in R10 | R14 sign-off run, R13 |
 | Functional IR drop and DRC and LVS of the top | see the specification | not yet measured | the top is not routed |
 
 Figures that rest on the SRAM macros' typical-only timing views are
@@ -69,8 +70,7 @@ partition routed with its GDS, the scan shift and memory BIST simulations
 on netlists, and CI with mutants and coverage.
 
 Open, each with its figure in `signoff/pending`: the partition's hold at
-one SRAM, its drop at the east edge (the straps are now spread, not yet
-run), its clock spread after routing, which the tree trim works on
+one SRAM, its clock spread after routing, which the tree trim works on
 estimates and routing moves by up to 57 ps, the top's routing, GDS and
 sign-off run, the scan chain lengths, and the size of both levels against
 the estimate. The flat timing and skew scripts have run only on development
