@@ -119,8 +119,32 @@ proc chain_sink_port { port_name net } {
     $input disconnect
     $input connect $net
   } else {
+    # A port whose RTL tie left no buffer behind it gets one, so that the
+    # chain's last flop does not drive the port and its own loads together
+    # (R14: scan_out[0] and scan_out[2] had none)
+    set cell BUFx4_ASAP7_75t_R
+    if { [info exists ::env(SCAN_PORT_BUFFER)] } {
+      set cell $::env(SCAN_PORT_BUFFER)
+    }
+    set master [[ord::get_db] findMaster $cell]
+    if { $master == "NULL" } {
+      error "no master $cell for the scan port buffer"
+    }
+    regsub -all {[^A-Za-z0-9_]} $port_name _ base
+    set buffer [odb::dbInst_create $block $master scan_port_buffer_$base]
+    set port_net [odb::dbNet_create $block scan_port_$base]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
     $bterm disconnect
-    $bterm connect $net
+    $bterm connect $port_net
+    # Beside the port, inside the core; detailed placement legalizes it
+    set core [$block getCoreArea]
+    set pin [$bterm getBBox]
+    set x [expr { min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth]) }]
+    set y [expr { min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight]) }]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "Scan port $port_name: buffer [$buffer getName] put in"
   }
   chain_drop_tie $old
 }
