@@ -23,6 +23,23 @@ source $constraints/prx_top_ports.sdc
 source $constraints/prx_top_mission.sdc
 source $constraints/prx_top_test.sdc
 
+# Partition clock pins before the tree
+# A partition's view counts its own clock insertion into every arc, so with
+# ideal clocks its outputs come 340 ps late and placement and repair crowd
+# the spine centre over paths that the tree later balances (-290 ps at
+# placement in T16). Until the tree is built each pin takes the view's mean
+# insertion as a negative ideal latency; cts_pre.tcl removes it, and the
+# balance after the tree puts the partitions' registers on the core tree.
+if {![info exists ::clock_tree_built] && [info exists ::env(PART_CLOCK_INSERTION)]} {
+    set stream [open $::env(PART_CLOCK_INSERTION)]
+    set insertion_text [read $stream]
+    close $stream
+    if {![regexp {mean ([0-9.]+)} $insertion_text -> insertion]} {
+        error "no mean insertion in $::env(PART_CLOCK_INSERTION)"
+    }
+    set_clock_latency -$insertion [get_pins u_part*/clk]
+}
+
 # Static straps
 # test_mode and mbist_mode are set before a test and never change during it.
 # The sign-off modes hold them by case analysis. Here they get a bound of

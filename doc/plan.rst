@@ -426,7 +426,10 @@ follow, each measured at the slow corner with OCV derates.
    difference between the estimated and the routed wires.
 3. The SRAM clock pins come off the tree before it is built and are driven
    from taps of the finished register tree about 50 ps ahead of the median
-   register, each by a buffer of its own beside the macro (section 4).
+   register, each by a buffer of its own beside the macro (section 4). A tap
+   is taken within 40 um of the macro while one exists, since the wire to a
+   distant tap is only estimated at this point (in R14 a tap 162 um away came
+   80 ps late once routed).
 
 At the top, the partitions' clock pins are also taken off before the tree,
 since the tree builder balances a hard block's pin as a register. Each is
@@ -546,7 +549,8 @@ and leaves at ``scan_out[i]``. Every group crossing goes from group 4 (rising
 at 8 ns) to an earlier group, so the receiver captures before the sender
 launches, with at least 2 ns of setup and of hold, and no lockup latch is
 needed. SDFH has only QN, so chains invert. ``scan_out`` is gated by
-``test_mode``.
+``test_mode``. Every partition ``scan_out`` port has a buffer of its own
+after the chain's last flip-flop, whose output also has functional loads.
 
 Memory BIST runs March C- on all 27 memories at 1.06 GHz, over addresses 0
 to 255, each memory taking part only below its depth. The sequence is: up

@@ -49,8 +49,10 @@ export PDN_TCL             = $(PRX_SCRIPTS)/top_pdn.tcl
 export POST_PDN_TCL        = $(PRX_SCRIPTS)/top_pins.tcl
 export MAX_ROUTING_LAYER   = M7
 
-# Placement
-export PLACE_DENSITY       = 0.50
+# Placement: after the tree of R15 the spine centre stood at 0.60 to 0.72
+# in 10 um bins while the spine's south quarter was empty, and global
+# routing diverged there
+export PLACE_DENSITY       = 0.40
 
 # Clock tree: the core and fabric trees behind their multiplexers, and the
 # partitions' pins balanced to the core tree with their own insertion

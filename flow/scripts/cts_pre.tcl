@@ -18,5 +18,11 @@ foreach clock [all_clocks] {
 source $::env(PRX_SCRIPTS)/sram_clock.tcl
 sram_clock_detach $::env(RESULTS_DIR)/sram_clocks.txt
 
+# The partitions' ideal latency from the flow SDC is for placement only
+set part_clock_pins [get_pins -quiet u_part*/clk]
+if { [llength $part_clock_pins] > 0 } {
+  unset_clock_latency $part_clock_pins
+}
+
 source $::env(PRX_SCRIPTS)/clock_balance.tcl
 part_clock_detach $::env(RESULTS_DIR)/part_clocks.txt
