@@ -27,7 +27,7 @@ source $constraints/prx_top_test.sdc
 # A partition's view counts its own clock insertion into every arc, so with
 # ideal clocks its outputs come 340 ps late and placement and repair crowd
 # the spine centre over paths that the tree later balances (-290 ps at
-# placement in T16). Until the tree is built each pin takes the view's mean
+# placement in R16). Until the tree is built each pin takes the view's mean
 # insertion as a negative ideal latency; cts_pre.tcl removes it, and the
 # balance after the tree puts the partitions' registers on the core tree.
 if {![info exists ::clock_tree_built] && [info exists ::env(PART_CLOCK_INSERTION)]} {

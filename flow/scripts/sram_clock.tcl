@@ -68,15 +68,13 @@ proc pin_arrival { pin } {
   return [expr { $arrival == "" ? 0.0 : $arrival }]
 }
 
-# Tree buffer whose output, plus the wire to (x, y) and an offset, arrives
-# closest to the target. Only buffers within reach (um, Manhattan) are
-# taken while there are any: the wire's delay is an estimate, and in R14 a
-# tap 162 um away came 80 ps later once routed than estimated, so that the
-# SRAM's inputs missed hold at FF.
-proc closest_tap { root x y target wire_ps_per_um offset reach } {
+# Tree buffer whose output, plus the wire to (x, y) and an offset, comes
+# closest to the target, with each um of wire counted as uncertainty: the
+# wire is only estimated here, and in R14 a tap 162 um away came 80 ps later
+# once routed than estimated, so that the SRAM's inputs missed hold at FF.
+proc closest_tap { root x y target wire_ps_per_um offset { doubt_ps_per_um 0.5 } } {
   set block [ord::get_db_block]
   set best ""
-  set best_near ""
   dict for {buffer info} [clock_tree_buffers [$block findNet $root]] {
     if { [string match sram_clock_buffer_* $buffer] } {
       continue
@@ -88,22 +86,14 @@ proc closest_tap { root x y target wire_ps_per_um offset reach } {
     set box [[$block findInst $buffer] getBBox]
     set distance [ord::dbu_to_microns [expr { abs([$box xMin] - $x) + abs([$box yMin] - $y) }]]
     set estimate [expr { [pin_arrival $buffer/Y] + $wire_ps_per_um * $distance + $offset }]
-    set error [expr { abs($estimate - $target) }]
-    set candidate [list $buffer [[$output getNet] getName] $distance $error]
-    if { $best == "" || $error < [lindex $best 3] } {
-      set best $candidate
-    }
-    if { $distance <= $reach && ($best_near == "" || $error < [lindex $best_near 3]) } {
-      set best_near $candidate
+    set score [expr { abs($estimate - $target) + $doubt_ps_per_um * $distance }]
+    if { $best == "" || $score < [lindex $best 3] } {
+      set best [list $buffer [[$output getNet] getName] $distance $score]
     }
   }
   if { $best == "" } {
     error "no clock tree buffer below $root"
   }
-  if { $best_near != "" } {
-    return $best_near
-  }
-  puts "SRAM clock: no tree buffer within $reach um of ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]), tap [lindex $best 2] um away"
   return $best
 }
 
@@ -114,8 +104,7 @@ proc closest_tap { root x y target wire_ps_per_um offset reach } {
 # clocked the grid banks up to 120 um away, late, and their inputs then
 # missed hold by 150 ps. The first estimate of the wire and buffer is rough,
 # so each tap is chosen again from the arrival measured on it.
-proc sram_clock_attach { list_file early { wire_ps_per_um 0.4 } { buffer_ps 25.0 } { rounds 3 } { tolerance 15.0 }
-                         { reach 40.0 } } {
+proc sram_clock_attach { list_file early { wire_ps_per_um 0.4 } { buffer_ps 25.0 } { rounds 3 } { tolerance 15.0 } } {
   set block [ord::get_db_block]
   set arrivals {}
   foreach inst [$block getInsts] {
@@ -137,7 +126,7 @@ proc sram_clock_attach { list_file early { wire_ps_per_um 0.4 } { buffer_ps 25.0
     set pin_box [[[$block findInst $inst_name] findITerm clk] getBBox]
     set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
     set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
-    lassign [closest_tap $root $x $y $target $wire_ps_per_um $buffer_ps $reach] tap tap_net distance
+    lassign [closest_tap $root $x $y $target $wire_ps_per_um $buffer_ps] tap tap_net distance
     lappend srams [list $inst_name $root $tap $tap_net $distance $x $y]
   }
   close $stream
@@ -185,7 +174,7 @@ proc sram_clock_attach { list_file early { wire_ps_per_um 0.4 } { buffer_ps 25.0
         set bx [$box xMin]
         set by [$box yMin]
         set offset [expr { $arrival - [pin_arrival $tap/Y] - $wire_ps_per_um * $distance }]
-        lassign [closest_tap $root $bx $by $target $wire_ps_per_um $offset $reach] new_tap new_net new_distance
+        lassign [closest_tap $root $bx $by $target $wire_ps_per_um $offset] new_tap new_net new_distance
         if { $new_tap != $tap } {
           set input [[$block findInst $buffer] findITerm A]
           $input disconnect
