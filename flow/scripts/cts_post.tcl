@@ -49,6 +49,15 @@ source $::env(PRX_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SRAM inputs are repaired for hold against 40 ps instead of 8 ps, here and
+# after global routing. Their clock taps are chosen on estimated wires,
+# which routing moved by up to 80 ps: in R14 u_cov0's inputs met hold with
+# the margin at the tree and missed it by 19.7 ps at FF once routed.
+set sram_clock_pins [get_pins -quiet *u_macro/clk]
+if { [llength $sram_clock_pins] > 0 } {
+  set_clock_uncertainty -hold 40 $sram_clock_pins
+}
+
 # Hold misses before repair, by kind of endpoint
 set misses [dict create sram 0 scan_in 0 data 0 other 0]
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
