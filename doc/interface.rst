@@ -189,7 +189,9 @@ pass, unless the element is erased, and raises ``slv_done`` when the last
 covariance and mean channel are written. The top loads the coefficients
 before the pass starts and asks for no PRB before ``slv_done`` is high. The
 partition returns the three beats of a request within 8 cycles, and needs
-write-backs at least 8 cycles apart. ``out_valid`` follows ``in_valid`` by
+write-backs at least 8 cycles apart. ``slv_prb`` and ``slv_parity`` are
+read only in the cycle of ``slv_req``, and ``wb_prb`` and ``wb_parity``
+only in the cycle of ``wb_valid``; they may change in the cycles after. ``out_valid`` follows ``in_valid`` by
 a fixed latency of at most 11 cycles, for every element.
 
 6 Registers
