@@ -427,9 +427,9 @@ follow, each measured at the slow corner with OCV derates.
 3. The SRAM clock pins come off the tree before it is built and are driven
    from taps of the finished register tree about 50 ps ahead of the median
    register, each by a buffer of its own beside the macro (section 4). The
-   choice counts 0.5 ps of doubt for each um of wire to the tap, since the
-   wire is only estimated at this point (in R14 a tap 162 um away came 80 ps
-   late once routed).
+   wire to a tap is only estimated at this point (in R14 a tap 162 um away
+   came 80 ps late once routed), so repair gives the SRAM inputs 40 ps of
+   hold uncertainty instead of 8 ps.
 
 At the top, the partitions' clock pins are also taken off before the tree,
 since the tree builder balances a hard block's pin as a register. Each is

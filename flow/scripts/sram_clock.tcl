@@ -68,11 +68,9 @@ proc pin_arrival { pin } {
   return [expr { $arrival == "" ? 0.0 : $arrival }]
 }
 
-# Tree buffer whose output, plus the wire to (x, y) and an offset, comes
-# closest to the target, with each um of wire counted as uncertainty: the
-# wire is only estimated here, and in R14 a tap 162 um away came 80 ps later
-# once routed than estimated, so that the SRAM's inputs missed hold at FF.
-proc closest_tap { root x y target wire_ps_per_um offset { doubt_ps_per_um 0.5 } } {
+# Tree buffer whose output, plus the wire to (x, y) and an offset, arrives
+# closest to the target
+proc closest_tap { root x y target wire_ps_per_um offset } {
   set block [ord::get_db_block]
   set best ""
   dict for {buffer info} [clock_tree_buffers [$block findNet $root]] {
@@ -86,9 +84,9 @@ proc closest_tap { root x y target wire_ps_per_um offset { doubt_ps_per_um 0.5 }
     set box [[$block findInst $buffer] getBBox]
     set distance [ord::dbu_to_microns [expr { abs([$box xMin] - $x) + abs([$box yMin] - $y) }]]
     set estimate [expr { [pin_arrival $buffer/Y] + $wire_ps_per_um * $distance + $offset }]
-    set score [expr { abs($estimate - $target) + $doubt_ps_per_um * $distance }]
-    if { $best == "" || $score < [lindex $best 3] } {
-      set best [list $buffer [[$output getNet] getName] $distance $score]
+    set error [expr { abs($estimate - $target) }]
+    if { $best == "" || $error < [lindex $best 3] } {
+      set best [list $buffer [[$output getNet] getName] $distance $error]
     }
   }
   if { $best == "" } {
