@@ -431,8 +431,11 @@ follow, each measured at the slow corner with OCV derates.
    came 80 ps late once routed), so repair gives the SRAM inputs 40 ps of
    hold uncertainty instead of 8 ps.
 
-At the top, the partitions' clock pins are also taken off before the tree,
-since the tree builder balances a hard block's pin as a register. Each is
+At the top, the partition views count their own clock insertion into every
+arc, so before the tree each partition clock pin takes the view's mean
+insertion as a negative ideal latency, and placement and repair see the
+partitions' registers on the ideal clock. The pins are also taken off before
+the tree, since the tree builder balances a hard block's pin as a register. Each is
 driven by a BUFx12 beside the pin. The partition's abstract gives its mean
 insertion from the pin to its registers, and the partition registers' arrival
 (pin arrival plus insertion) is balanced against the mean of the top's core
