@@ -86,3 +86,17 @@ detailed routing, GDS or sign-off run yet.
 The spine centre needs its pins spread along the spine edge, or a wider
 centre, before the top is placed again.
 
+
+Detailed routing was then started on that global route (8 threads). It
+cleared most violations in three rounds but slowed at the spine centre,
+and it was stopped in its fourth round to free the memory for the
+partition's routing:
+
+.. code-block:: text
+
+  round 0   10,937 violations   46 min
+  round 1    2,084 violations   71 min
+  round 2    1,502 violations   52 min   peak 23.1 GB
+
+The top therefore still has no routed database, GDS or sign-off run. Its
+next placement is described in R17.

@@ -27,6 +27,9 @@ R12    prx_part   3, ddb4978    sign-off run           -4.2       -0.009      me
 R13    prx_part   3, ddb4978    sign-off run           -4.2       -0.009      met     n/a       n/a    78,599    ``r13_partition_signoff_again.rst``
 R14    prx_part   3, 65bc39f    GDS                    +10.1      0           -19.7   0         0      78,363    ``r14_partition_trimmed_tree.rst``
 R15    prx_top    3, 65bc39f    global routing         -46.8      -0.31       +10.0   0         n/a    n/a       ``r15_top_clock_tree.rst``
+R16    prx_top    3, f3e7bd2    global placement       -290.4     -75.85      n/a     109       n/a    35,206    ``r16_top_partition_latency.rst``
+R17    prx_top    3, eee0d7b    tree, GRT stopped      -82.8      -0.09       +10.0   132,477   n/a    n/a       ``r17_top_latency_density.rst``
+R18    prx_part   3, 56838df    global routing         +6.6       0           +10.0   0         n/a    n/a       ``r18_partition_port_buffers.rst``
 =====  =========  ============  =====================  =========  ==========  ======  ========  =====  ========  ==========================================
 
 R03 and R04 ran on the working sources before the first commit of the

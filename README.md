@@ -16,14 +16,17 @@ north end, and the ingress and egress channels.
 
 ## Targets and results
 
-The design is not signed off. The partition is routed again (R14) with its
-clock tree trimmed and repair margins, with no router violations and its
-GDS, and its whole sign-off run on that database passed setup in every mode
-and corner, slew, IR drop, coverage and routing, and missed hold at FF by
-19.7 ps at one SRAM's data inputs, whose clock tap lies 162 um away. The
-top's clock tree now balances both levels (R15). Its global routing ends
-without overflow only with congestion allowed at the spine centre, and it
-has no detailed routing, GDS or sign-off run yet. The following table
+The design is not signed off. The partition is routed (R14) with its
+clock tree trimmed, with no router violations and its GDS, and its whole
+sign-off run passed setup in every mode and corner, slew, IR drop, coverage
+and routing, and missed hold at FF by 19.7 ps at one SRAM's data inputs.
+The flow since gives the partition's scan outputs a buffer each and its
+SRAM inputs a hold margin against routing, and the partition was rebuilt
+with them through global routing only (R18). The top has no detailed
+routing yet. Its global routing diverged at the spine centre (R15) and, at
+a lower placement density with the partitions' insertion in the placement's
+timing, in the east channel (R17). Detailed routing on R15's global route
+was stopped after three rounds at 1,502 violations. The following table
 gives the targets of the statement of work against what has been measured
 so far. Each figure names its run record in `runs/` or the command, and the
 commit it was made from.
@@ -36,7 +39,7 @@ commit it was made from.
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (top); the partition's rates pass with 4 survivors listed | `make ci` on a clean checkout of 4706ca4; R14 sign-off run |
 | Coverage | 90% lines and branches | 99.1% lines, 97.7% branches (top); partition passed with all twelve tests | `make ci` on 4706ca4; `signoff run --only coverage` on the partition, commit 2ba9a83 content |
 | Core clock 943 ps, partition, routed | met at SS, hold met at FF | setup met in every mode; hold -19.7 ps at FF on 148 endpoints and -1.0 ps at TT on 2 (missed); 0 router violations | R14 sign-off run (RTL and configuration of commit 2ba9a83) |
-| Core clock 943 ps, top | met | -46.8 ps after global routing, overflow 0 with congestion allowed | R15 |
+| Core clock 943 ps, top | met | -46.8 ps after global routing (R15); -82.8 ps after the tree (R17), both at the output gate's enable, which the RTL of commit 6936237 takes from a flag register at the edge | R15, R17 |
 | Clock balance across the levels | skew under 100 ps | partitions' registers 686 to 709 ps against the core tree's mean of 690.5 ps (estimate at the tree) | R15 |
 | Utilization | 53% | 52.8% (partition); the top's spine is sized by routing | R07, R09 |
 | Channels | at most 12 um | 10.58 um west and east, 10.80 um beside the spine | R09 |
@@ -45,9 +48,9 @@ commit it was made from.
 | Skew, shift groups 0 to 3 | under 80 ps | 111 ps register spread at SS (missed; 128 ps in R10) | R14, routed partition with its extracted parasitics, in a session of its own |
 | Slew | Liberty and SDC limits | none over at the partition (R14); 45 pins up to 28 ps over 320 ps in R10 | R14 sign-off run, R13 |
 | Skew, group 4 | under 80 ps | core and fabric tree means within 1 ps at the tree (estimate) | R15 |
-| Scan shift and memory BIST on netlists | pass on the final netlists | 16 chains and both BIST runs pass on netlists written from the placed databases; not yet run on final netlists | `scripts/netlist_sim.py` on placed databases of the RTL of commit ddb4978 (the R08 top placement) |
+| Scan shift and memory BIST on netlists | pass on the final netlists | the partition's 4 chains of 1,570 pass on its routed netlist (R14); 16 chains and both BIST runs pass on netlists of placed databases; the top has no final netlist | `scripts/netlist_sim.py part-shift` on R14; placed databases of commit ddb4978 |
 | Size | about 128,000 instances | about 238,000 cells after synthesis | R02 |
-| Static drop in shift and in the stagger slot | 3% shared, 0.5% partition and 2.5% top | partition 0.224%, top 2.016% (estimates on unrouted databases) | `scripts/ir_shift.tcl` |
+| Static drop in shift and in the stagger slot | 3% shared, 0.5% partition and 2.5% top | partition 0.078% in shift and 0.313% in the stagger slot on its routed database (R14); top 2.016% (estimate on an unrouted database) | `scripts/ir_shift.tcl` |
 | Functional static drop, partition | 0.4% of VDD at its own level | within the limit (R14); 0.52% VDD and 0.60% VSS on R10 (R13), whose east edge is now covered by a strap | R14 sign-off run, R13 |
 | DRC and LVS, partition | clean | DRC deck 3 of 3 passed; LVS traced (no ASAP7 deck) 7 of 7 | R12, R13, R14 |
 | Clock-pin slew, partition | at most 60 ps at TT | passes (R14); 89.9 ps on 2 pins in R10 | R14 sign-off run, R13 |
@@ -58,8 +61,13 @@ estimates, since the kit's fakeram views have no slow or fast corner.
 
 ## Status
 
-RTL freeze: the RTL of commit 65bc39f (`rtl/`, unchanged since). A later
-RTL change needs a reason from a report, a review or a failing test.
+RTL freeze: declared at the RTL of commit 65bc39f. One change followed,
+with its reason from a report: the egress output gate's enable takes the
+count's compare from a register of its own (commit 6936237), since after the
+tree of R17 the enable missed setup by 82.8 ps with the compare in the
+spine and the gate at the east edge. The bench gives the same slot and
+latency figures (137,088 and 17 cycles). A later RTL change needs a reason
+from a report, a review or a failing test.
 
 Closed: the specification and interface, the bit-accurate reference model,
 the whole RTL at full size, the self-checking testbench with its twelve runs,
@@ -71,10 +79,14 @@ on netlists, and CI with mutants and coverage.
 
 Open, each with its figure in `signoff/pending`: the partition's hold at
 one SRAM, its clock spread after routing, which the tree trim works on
-estimates and routing moves by up to 57 ps, the top's routing, GDS and
-sign-off run, the scan chain lengths, and the size of both levels against
-the estimate. The flat timing and skew scripts have run only on development
-inputs.
+estimates and routing moves by up to 57 ps, the top's global routing, which
+diverges in the spine or the east channel, and so its detailed routing, GDS
+and sign-off run, the scan chain lengths, the size of both levels against
+the estimate, four mutant survivors that no top-level input reaches, and
+the bench's run time. The flat timing and skew scripts have run only on
+development inputs. A post-route ECO stage was tried on the routed
+partition (793 hold buffers at one SRAM's inputs) and is not part of the
+flow, since its detailed routing grew past the machine's memory.
 
 `signoff` is the project's sign-off command. It is installed on the machine
 and is not part of this repository.
