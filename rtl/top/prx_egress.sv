@@ -38,8 +38,6 @@ module prx_egress
   logic [31:0]         read_select_q;
   logic [5:0]          waiting_q;
   logic [5:0]          complete_q;
-  logic [5:0]          complete_next;
-  logic                complete_any_q;
   logic [19:0]         tag_mem [32];
   logic [OUT_BITS-1:0] result_mem [32];
   logic                result_valid;
@@ -122,17 +120,13 @@ module prx_egress
       read_select_q  <= 32'd1;
       waiting_q      <= 6'd0;
       complete_q     <= 6'd0;
-      complete_any_q <= 1'b0;
     end else begin
       tag_write_q    <= tag_write_q + {4'd0, tag_valid};
       result_write_q <= result_write_q + {4'd0, merge_valid_q};
       read_select_q  <= load ? {read_select_q[30:0], read_select_q[31]} : read_select_q;
       waiting_q      <= waiting_q + {5'd0, tag_valid} - {5'd0, result_valid};
-      complete_q     <= complete_next;
-      complete_any_q <= complete_next != 6'd0;
+      complete_q     <= complete_q + {5'd0, merge_valid_q} - {5'd0, load};
     end
-
-  assign complete_next = complete_q + {5'd0, merge_valid_q} - {5'd0, load};
 
   // ==========================================================================
   // Output register
@@ -147,10 +141,7 @@ module prx_egress
       head_result = head_result | (result_mem[e] & {OUT_BITS{read_select_q[e]}});
     end
   end
-  // The count's compare has a register of its own, so that the output
-  // gate's enable, whose clock comes ahead of its registers', sees only that
-  // flag and m_axis_tready at the east edge
-  assign load        = complete_any_q & (~out_valid_q | m_axis_tready);
+  assign load        = (complete_q != 6'd0) & (~out_valid_q | m_axis_tready);
 
   always_ff @(posedge clk)
     if (!rst_n)
