@@ -30,6 +30,7 @@ R15    prx_top    3, 65bc39f    global routing         -46.8      -0.31       +1
 R16    prx_top    3, f3e7bd2    global placement       -290.4     -75.85      n/a     109       n/a    35,206    ``r16_top_partition_latency.rst``
 R17    prx_top    3, eee0d7b    tree, GRT stopped      -82.8      -0.09       +10.0   132,477   n/a    n/a       ``r17_top_latency_density.rst``
 R18    prx_part   3, 56838df    global routing         +6.6       0           +10.0   0         n/a    n/a       ``r18_partition_port_buffers.rst``
+R19    prx_top    3, 6936237    clock tree (stopped)   -76.4      -0.08       n/a     n/a       n/a    n/a       ``r19_top_gate_enable.rst``
 =====  =========  ============  =====================  =========  ==========  ======  ========  =====  ========  ==========================================
 
 R03 and R04 ran on the working sources before the first commit of the

@@ -39,7 +39,7 @@ commit it was made from.
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (top); the partition's rates pass with 4 survivors listed | `make ci` on a clean checkout of 4706ca4; R14 sign-off run |
 | Coverage | 90% lines and branches | 99.1% lines, 97.7% branches (top); partition passed with all twelve tests | `make ci` on 4706ca4; `signoff run --only coverage` on the partition, commit 2ba9a83 content |
 | Core clock 943 ps, partition, routed | met at SS, hold met at FF | setup met in every mode; hold -19.7 ps at FF on 148 endpoints and -1.0 ps at TT on 2 (missed); 0 router violations | R14 sign-off run (RTL and configuration of commit 2ba9a83) |
-| Core clock 943 ps, top | met | -46.8 ps after global routing (R15); -82.8 ps after the tree (R17), both at the output gate's enable, which the RTL of commit 6936237 takes from a flag register at the edge | R15, R17 |
+| Core clock 943 ps, top | met | -46.8 ps after global routing (R15); -82.8 ps after the tree (R17), both at the enable of the egress output gate, which a 45-pin load signal drives | R15, R17, R19 |
 | Clock balance across the levels | skew under 100 ps | partitions' registers 686 to 709 ps against the core tree's mean of 690.5 ps (estimate at the tree) | R15 |
 | Utilization | 53% | 52.8% (partition); the top's spine is sized by routing | R07, R09 |
 | Channels | at most 12 um | 10.58 um west and east, 10.80 um beside the spine | R09 |
@@ -61,13 +61,11 @@ estimates, since the kit's fakeram views have no slow or fast corner.
 
 ## Status
 
-RTL freeze: declared at the RTL of commit 65bc39f. One change followed,
-with its reason from a report: the egress output gate's enable takes the
-count's compare from a register of its own (commit 6936237), since after the
-tree of R17 the enable missed setup by 82.8 ps with the compare in the
-spine and the gate at the east edge. The bench gives the same slot and
-latency figures (137,088 and 17 cycles). A later RTL change needs a reason
-from a report, a review or a failing test.
+RTL freeze: the RTL of commit 65bc39f (`rtl/`). A flag register for the
+egress output gate's enable was tried after the freeze, with its reason
+from R17, and taken back when R19 showed that the enable misses for the
+fan-out of the signal behind it. A later RTL change needs a reason from a
+report, a review or a failing test.
 
 Closed: the specification and interface, the bit-accurate reference model,
 the whole RTL at full size, the self-checking testbench with its twelve runs,
