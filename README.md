@@ -84,7 +84,8 @@ the estimate, four mutant survivors that no top-level input reaches, and
 the bench's run time. The flat timing and skew scripts have run only on
 development inputs. A post-route ECO stage was tried on the routed
 partition (793 hold buffers at one SRAM's inputs) and is not part of the
-flow, since its detailed routing grew past the machine's memory.
+flow: beside the other runs, its detailed routing was killed for memory at
+19.8 GB, a fifth into its first round.
 
 `signoff` is the project's sign-off command. It is installed on the machine
 and is not part of this repository.
