@@ -429,7 +429,9 @@ follow, each measured at the slow corner with OCV derates.
    register, each by a buffer of its own beside the macro (section 4). The
    wire to a tap is only estimated at this point (in R14 a tap 162 um away
    came 80 ps late once routed), so repair gives the SRAM inputs 40 ps of
-   hold uncertainty instead of 8 ps.
+   hold uncertainty instead of 8 ps. The written SDC carries it through
+   routing, so the flow's own hold figures at SRAM inputs are 32 ps harder
+   than sign-off's.
 
 At the top, the partition views count their own clock insertion into every
 arc, so before the tree each partition clock pin takes the view's mean
