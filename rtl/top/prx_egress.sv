@@ -45,6 +45,7 @@ module prx_egress
   logic                merge_valid_q;
   logic [OUT_BITS-1:0] merge_result_q;
   logic                load;
+  logic                out_enable;
   logic [19:0]         head_tag;
   logic [OUT_BITS-1:0] head_result;
   logic                out_clk;
@@ -151,9 +152,14 @@ module prx_egress
     else if (m_axis_tready)
       out_valid_q <= 1'b0;
 
+  // The gate opens whenever the output register may change, whether or not
+  // an entry is complete. Its clock comes ahead of the registers', so its
+  // enable is kept off the fan-out of load (R19).
+  assign out_enable = ~out_valid_q | m_axis_tready;
+
   prx_clock_gate u_out_gate (
       .clk         (clk),
-      .enable      (load),
+      .enable      (out_enable),
       .test_enable (test_enable),
       .gclk        (out_clk)
   );
