@@ -475,6 +475,14 @@ the south pins, each under its own pin's column. The top's SRAMs are at the
 north end of the spine, and the splitter and merge at its centre. Partitions
 route on M1 to M6, the top on M1 to M7, and M8 and M9 carry only power.
 
+The east channel carries wires, not logic. Its rows are cut between the
+spine and a 20 um strip at the die edge, which holds the egress edge
+registers and their clock gate, except for pieces of 2.16 um every 34 um
+that take the repeaters of the nets crossing it. The detailed placer moves
+a cell at most about 27 um, which sets that pitch. Without the cut, the
+egress FIFO's entries, their hold buffers and clock cells spread into the
+channel and global routing diverged at its spine end (run R17).
+
 The partition's side is derived by its outline script from the synthesized
 cell area, the growth of the scan swap, the taps and the macros, divided by
 0.53 and rounded to a 2.16 um grid. The top holds little logic, but every

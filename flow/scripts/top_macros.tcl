@@ -48,4 +48,54 @@ foreach name $srams {
   pin_edge_keepout [$block findInst $name] 4.32 50
 }
 
+# East channel kept for wires. In R17 the egress entries, their hold
+# buffers and clock cells spread into it from the spine and global routing
+# diverged at its spine end. Its rows are cut, so that only the strip at
+# the die edge takes logic, for the egress edge registers and their gate.
+# Short row pieces at a fixed pitch take the repeaters of the nets that
+# cross it, since the detailed placer moves a cell at most about 27 um.
+# Blockages would not serve: the taps under them fail the row check.
+proc cut_rows_between { block y_from y_to x_from x_to } {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box yMin] < $y_from || [$box yMax] > $y_to } { continue }
+    if { [$box xMax] <= $x_from || [$box xMin] >= $x_to } { continue }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set origin [$row getOrigin]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set first [expr { ($x_from - [lindex $origin 0]) / $site_width }]
+    set last [expr { ($x_to - [lindex $origin 0] + $site_width - 1) / $site_width }]
+    set sites [$row getSiteCount]
+    odb::dbRow_destroy $row
+    if { $first > 0 } {
+      odb::dbRow_create $block ${name}_w $site [lindex $origin 0] [lindex $origin 1] \
+        $orient HORIZONTAL $first $site_width
+    }
+    if { $last < $sites } {
+      odb::dbRow_create $block ${name}_e $site \
+        [expr { [lindex $origin 0] + $last * $site_width }] [lindex $origin 1] \
+        $orient HORIZONTAL [expr { $sites - $last }] $site_width
+    }
+  }
+}
+
+set channel_south [[[$block findInst u_part3] getBBox] yMax]
+set channel_north [[[$block findInst u_part2] getBBox] yMin]
+set channel_west [[[$block findInst u_part2] getBBox] xMin]
+set channel_east [ord::microns_to_dbu [expr { $x1 - $::env(TOP_EDGE_STRIP) }]]
+set gap [ord::microns_to_dbu $::env(TOP_CHANNEL_GAP)]
+set segments [expr { int(ceil(double($channel_east - $channel_west) \
+  / [ord::microns_to_dbu $::env(TOP_CHANNEL_GAP_PITCH)])) }]
+set pitch [expr { ($channel_east - $channel_west + $gap) / $segments }]
+for { set i 0 } { $i < $segments } { incr i } {
+  set west [expr { $channel_west + $i * $pitch }]
+  set east [expr { $west + $pitch - $gap }]
+  cut_rows_between $block $channel_south $channel_north $west $east
+}
+puts [format "East channel: rows cut in %d spans from %.2f to %.2f um, %.2f um between spans" \
+  $segments [ord::dbu_to_microns $channel_west] [ord::dbu_to_microns $channel_east] \
+  [ord::dbu_to_microns $gap]]
+
 report_macros
