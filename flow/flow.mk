@@ -32,10 +32,12 @@ FLOW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        PART_SDC=$(FLOW_PART_SDC) TOP_SDC=$(FLOW_TOP_SDC)
 
 FLOW_PART_ORFS   = $(FLOW_ORFS) DESIGN_CONFIG=$(FLOW_DIR)/prx_part/config.mk
-# The top's through-bus registers are released before resizing, and the
+# The top's through-bus registers are released before resizing, the nets
+# behind its clock gates go on the default rule before global routing, and the
 # forwarded shift clock is tapped from the core tree after it is built
 FLOW_TOP_ORFS    = $(FLOW_ORFS) DESIGN_CONFIG=$(FLOW_DIR)/prx_top/config.mk \
                    PRE_RESIZE_TCL=$(FLOW_SCRIPTS)/prx_top_release.tcl \
+                   PRE_GLOBAL_ROUTE_TCL=$(FLOW_SCRIPTS)/prx_top_grt.tcl \
                    FORWARDED_CLOCK_PORT=scan_clk_out
 FLOW_PART_RESULT = $(FLOW_BUILD)/results/asap7/prx_part/base
 FLOW_TOP_RESULT  = $(FLOW_BUILD)/results/asap7/prx_top/base
