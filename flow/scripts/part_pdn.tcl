@@ -13,13 +13,16 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# M5 straps centred on the core, so that neither edge lies more than half a
-# pitch from one. With the first strap at 0.3 um the east edge was 4.0 um
-# from the last, and the rails there dropped 0.60% (R13).
+# Straps centred on the core, so that no edge lies more than half a pitch
+# from one. With the first M5 strap at 0.3 um the east edge was 4.0 um from
+# the last and dropped 0.60% (R13); with the first M6 strap at 0.513 um the
+# north edge was 3.8 um from the last and dropped 0.45% (R18).
 set core_width [ord::dbu_to_microns [[ord::get_db_core] dx]]
+set core_height [ord::dbu_to_microns [[ord::get_db_core] dy]]
 set strap_offset [expr { round(fmod($core_width, 5.4) / 2.0 / 0.012) * 0.012 }]
+set m6_offset [expr { round(fmod($core_height, 5.4) / 2.0 / 0.054) * 0.054 + 0.027 }]
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $strap_offset
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
