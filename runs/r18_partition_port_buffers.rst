@@ -48,3 +48,39 @@ top's routing held in this session.
   Total          3678016        898913           24.44%             0 /  0 /  0
   final | ... |    6.629 | ... | u_cov.g_slot\[6\].carry_q\[13\]$_DFF_P_/D
   [INFO RSZ-0032] Inserted 140 hold buffers.
+
+Detailed routing then ran on its own (8 threads, 1 h 47 min, peak
+29.2 GB) and ended clean in seven rounds:
+
+.. code-block:: text
+
+  [INFO DRT-0199]   Number of violations = 20072.
+  [INFO DRT-0199]   Number of violations = 2394.
+  [INFO DRT-0199]   Number of violations = 1661.
+  [INFO DRT-0199]   Number of violations = 82.
+  [INFO DRT-0199]   Number of violations = 9.
+  [INFO DRT-0199]   Number of violations = 9.
+  [INFO DRT-0199]   Number of violations = 0.
+
+The flow's final report, with the SPEF read for each corner, and the
+project's cell-share script on the final database give the following
+figures against R14.
+
+==========================  ==================  ==================
+Item                        R14                 R18
+==========================  ==================  ==================
+Setup at SS                 +10.1 ps            -3.6 ps (TNS -5.2 ps)
+Hold at FF                  -19.7 ps            +0.9 ps
+Cells                       78,363              80,546
+Hold buffers, cell area     4.25%               5.22% (7,556)
+SLVT cells                  22.2%               22.24%
+Router violations           0                   0
+Mean clock insertion, SS    340.2 ps            373.8 ps
+Mean clock insertion, FF    198.1 ps            217.0 ps
+==========================  ==================  ==================
+
+The partition's views were written from this database, one corner a
+session, and the top was built with them (R21). On the routed netlist
+``scripts/netlist_sim.py part-shift`` passed (4 chains of 1,570, 171 s),
+and ``scripts/ir_shift.tcl`` gave 0.078% (VDD) in shift and 0.311% in the
+stagger slot, against the level's share of 0.5%.
