@@ -187,16 +187,20 @@ $(eval $(call flow_level_stages,prx_part,$$(FLOW_PART_ORFS),$(FLOW_PART_RESULT),
 FLOW_PART_ABSTRACT_SOURCE ?= 6_final
 FLOW_PART_ABSTRACT = $(FLOW_PART_RESULT)/prx_part.lef \
                      $(FLOW_PART_RESULT)/prx_part_slow.lib \
-                     $(FLOW_PART_RESULT)/prx_part_fast.lib
+                     $(FLOW_PART_RESULT)/prx_part_fast.lib \
+                     $(FLOW_PART_RESULT)/prx_part_typ.lib
 
 $(FLOW_STAMPS)/abstract.sha1: flow-always
 	$(call flow_hash,$(FLOW_SCRIPTS)/abstract.tcl)
 
-# One session a corner
+# One session a corner. The typical view serves sign-off at TT only; the
+# SRAMs' views are typical already.
 flow_abstract = $(1) CORNERS=slow ABSTRACT_SOURCE=$(2) RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl \
 	  RUN_LOG_NAME_STEM=7_abstract_slow run && \
 	$(1) CORNERS=fast ABSTRACT_SOURCE=$(2) RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl \
-	  RUN_LOG_NAME_STEM=7_abstract_fast run
+	  RUN_LOG_NAME_STEM=7_abstract_fast run && \
+	$(1) CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' ABSTRACT_SOURCE=$(2) \
+	  RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_typ run
 
 $(FLOW_PART_ABSTRACT) &: $(FLOW_PART_RESULT)/$(FLOW_PART_ABSTRACT_SOURCE).odb $(FLOW_STAMPS)/abstract.sha1
 	$(call flow_abstract,$(FLOW_PART_ORFS),$(FLOW_PART_ABSTRACT_SOURCE))
