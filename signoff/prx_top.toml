@@ -49,7 +49,23 @@ model = ["rtl/macros/fakeram7_64x256.v"]
 name = "prx_part"
 lef  = "build/flow/results/asap7/prx_part/base/prx_part.lef"
 gds  = "build/flow/results/asap7/prx_part/base/6_final.gds"
-lib  = { slow = "build/flow/results/asap7/prx_part/base/prx_part_slow.lib", fast = "build/flow/results/asap7/prx_part/base/prx_part_fast.lib" }
+lib  = { slow = "build/flow/results/asap7/prx_part/base/prx_part_slow.lib", fast = "build/flow/results/asap7/prx_part/base/prx_part_fast.lib", typical = "build/flow/results/asap7/prx_part/base/prx_part_typ.lib" }
+
+# Reserved and unused interface bits
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tuser[3]"]
+reason = "s_axis_tuser[3] is reserved and must be 0 (interface specification, section 2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "the slave takes NONSEQ and SEQ transfers alike on htrans[1] and ignores IDLE and BUSY, so htrans[0] carries nothing it needs"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tdata[60]", "m_axis_tdata[61]"]
+reason = "m_axis_tdata[61:60] are reserved and driven 0 (interface specification, section 3)"
 
 # Scan
 [[inserted]]
