@@ -2,11 +2,12 @@
 R20 Top: east channel rows cut, output gate enable (stopped)
 ==========================================================
 
-The top ran on commit 380bd32's RTL, in which the enable of the egress
+The top ran on commit db08ef1's RTL, in which the enable of the egress
 output register's clock gate is ``~out_valid_q | m_axis_tready`` rather
 than ``load`` (R19), and with the east channel closed to logic, since R17's
 global route diverged where the egress entries had spread into it. The
-partition views were those of R14.
+partition views were those of R14, and the flow that of commit a86be78
+without its clock gate move, which came after this run.
 
 The channel took three tries at placement.
 

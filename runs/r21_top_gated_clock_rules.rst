@@ -2,7 +2,7 @@
 R21 Top: gated clock nets on the default rule, routed
 =======================================================
 
-R21 continued R20's top (commit 380bd32's RTL, east channel rows cut) with
+R21 continued R20's top (commit db08ef1's RTL, east channel rows cut) with
 two changes after the congestion that stopped R20's global routing.
 
 Clock gates at their registers. Every clock gate that drives registers
@@ -44,3 +44,39 @@ Global routing           diverged, east      diverged, spine     no overflow
                          channel             (egress gates)
 Setup after routing      n/a                 n/a                 -0.08 ps
 =======================  ==================  ==================  ==================
+
+Detailed routing (11 threads) then ended clean in seven rounds, 1 h 19 min
+at a peak of 23.2 GB, the first routed top:
+
+.. code-block:: text
+
+  [INFO DRT-0199]   Number of violations = 14014.
+  [INFO DRT-0199]   Number of violations = 1789.
+  [INFO DRT-0199]   Number of violations = 1252.
+  [INFO DRT-0199]   Number of violations = 35.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 0.
+
+The flow's final report, with the SPEF of each corner, gives setup
+-38.2 ps at SS (TNS -0.23 ns) and hold 0.0 ps at FF, on 42,599 cells of
+5,807 um2 with 8.3% SLVT; the project's cell-share script on the final
+databases gives 7.63% of the top's cell area in hold buffers (6,077) and
+5.52% over the die. The worst path runs from ``u_part2``'s solver read
+port into the solver, where a 2x buffer drives a 32 fF wire and the gate
+behind it takes 231 ps:
+
+.. code-block:: text
+
+  u_part2/slv_rdata[85] (prx_part)          653.2    977.8
+  _45505_/Y (NAND2x1_ASAP7_75t_R)            49.5   1027.4
+  place10432/Y (BUFx2_ASAP7_75t_L)           83.4   1110.7   32.1 fF
+  _45506_/Y (OA211x2_ASAP7_75t_R)           231.1   1341.9
+  ...
+  u_solver.off_im[4][5]$_DFFE_PP_/D                 1542.7
+  slack (VIOLATED)                                   -38.2
+
+Setup came out 38 ps worse than at global routing, since the extracted
+wires of the spine are slower than the estimate. These endpoints are the
+first work for the ECO stage. The top's whole sign-off run was not done in
+this run.

@@ -30,7 +30,7 @@ power 51.1 mW).
 
 The drop peaks at the north edge, 3.8 um above the last M6 strap, which
 the grid started at 0.513 um from the south edge. The straps are now
-centred on the core as the M5 straps are (commit after this run), and the
+centred on the core as the M5 straps are (commit 123e96f), and the
 partition is being rebuilt with them. The two setup misses are for the ECO
 stage or the next build: the functional one lies in the covariance
 accumulator's carry chain and the BIST one on the background register's

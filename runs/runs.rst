@@ -29,8 +29,11 @@ R14    prx_part   3, 65bc39f    GDS                    +10.1      0           -1
 R15    prx_top    3, 65bc39f    global routing         -46.8      -0.31       +10.0   0         n/a    n/a       ``r15_top_clock_tree.rst``
 R16    prx_top    3, f3e7bd2    global placement       -290.4     -75.85      n/a     109       n/a    35,206    ``r16_top_partition_latency.rst``
 R17    prx_top    3, eee0d7b    tree, GRT stopped      -82.8      -0.09       +10.0   132,477   n/a    n/a       ``r17_top_latency_density.rst``
-R18    prx_part   3, 56838df    global routing         +6.6       0           +10.0   0         n/a    n/a       ``r18_partition_port_buffers.rst``
+R18    prx_part   3, 56838df    GDS                    -3.6       -0.005      +0.9    0         0      80,546    ``r18_partition_port_buffers.rst``
 R19    prx_top    3, 6936237    clock tree (stopped)   -76.4      -0.08       n/a     n/a       n/a    n/a       ``r19_top_gate_enable.rst``
+R20    prx_top    3, db08ef1    GRT (stopped)          -0.9       0           +10.0   96,345    n/a    n/a       ``r20_top_east_channel.rst``
+R21    prx_top    3, 0f60eef    GDS                    -38.2      -0.233      0.0     0         0      42,599    ``r21_top_gated_clock_rules.rst``
+R22    prx_part   3, a5aae53    sign-off run           -15.4      -0.035      met     n/a       n/a    80,546    ``r22_partition_signoff_r18.rst``
 =====  =========  ============  =====================  =========  ==========  ======  ========  =====  ========  ==========================================
 
 R03 and R04 ran on the working sources before the first commit of the

@@ -8,28 +8,28 @@ and equalizes every resource element. Failed LBT subbands are erased. The
 block takes one element per cycle and emits one, at 1.06 GHz in ASAP7, as a
 top level and four copies of one hardened partition, with 27 SRAM macros.
 
-![Top level after global placement (run R09)](runs/prx_top_place.png)
+![Top level after detailed routing (run R21)](runs/prx_top_route.png)
 
-The picture shows the top after global placement: the four partitions as
+The picture shows the top after detailed routing: the four partitions as
 placed macros around the north-south spine, the spine's SRAM column at its
-north end, and the ingress and egress channels.
+north end, and the ingress and egress channels, which carry the streams'
+wires to the west and east edges.
 
 ## Targets and results
 
-The design is not signed off. The partition is routed (R14) with its
-clock tree trimmed, with no router violations and its GDS, and its whole
-sign-off run passed setup in every mode and corner, slew, IR drop, coverage
-and routing, and missed hold at FF by 19.7 ps at one SRAM's data inputs.
-The flow since gives the partition's scan outputs a buffer each and its
-SRAM inputs a hold margin against routing, and the partition was rebuilt
-with them through global routing only (R18). The top has no detailed
-routing yet. Its global routing diverged at the spine centre (R15) and, at
-a lower placement density with the partitions' insertion in the placement's
-timing, in the east channel (R17). Detailed routing on R15's global route
-was stopped after three rounds at 1,502 violations. The following table
-gives the targets of the statement of work against what has been measured
-so far. Each figure names its run record in `runs/` or the command, and the
-commit it was made from.
+The design is not signed off. Both levels are now routed with no router
+violations and streamed to GDS. The partition (R18) carries a buffer on
+every scan output and a hold margin at its SRAM inputs; its whole sign-off
+run (R22) meets hold in every mode and corner and passes DRC, LVS
+(traced), equivalence, gate-level simulation, bench, coverage and mutants,
+and misses setup by 3.6 ps (func) and 15.4 ps (mbist) at SS and the static
+drop by 0.05 points at its north edge. The top (R21) routed once its east
+channel was kept for wires and the nets behind its clock gates went on the
+default rule; the flow's report gives setup -38.2 ps at SS on a few solver
+read paths from the partitions and hold met at FF. The top's whole sign-off
+run is still to come. The following table gives the targets of the
+statement of work against what has been measured so far. Each figure names
+its run record in `runs/` or the command, and the commit it was made from.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,54 +38,56 @@ commit it was made from.
 | Function against the reference model | every result | 12 of 12 runs pass, 0 mismatches | `make bench`, commit 4706ca4 (17 of 17 items) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (top); the partition's rates pass with 4 survivors listed | `make ci` on a clean checkout of 4706ca4; R14 sign-off run |
 | Coverage | 90% lines and branches | 99.1% lines, 97.7% branches (top); partition passed with all twelve tests | `make ci` on 4706ca4; `signoff run --only coverage` on the partition, commit 2ba9a83 content |
-| Core clock 943 ps, partition, routed | met at SS, hold met at FF | setup met in every mode; hold -19.7 ps at FF on 148 endpoints and -1.0 ps at TT on 2 (missed); 0 router violations | R14 sign-off run (RTL and configuration of commit 2ba9a83) |
-| Core clock 943 ps, top | met | -46.8 ps after global routing (R15); -82.8 ps after the tree (R17), both at the enable of the egress output gate, which a 45-pin load signal drives | R15, R17, R19 |
-| Clock balance across the levels | skew under 100 ps | partitions' registers 686 to 709 ps against the core tree's mean of 690.5 ps (estimate at the tree) | R15 |
+| Core clock 943 ps, partition, routed | met at SS, hold met at FF | setup -3.6 ps (func) and -15.4 ps (mbist) at SS on 9 endpoints (missed); hold met in every mode and corner; 0 router violations | R22 sign-off run on the routed partition of R18 (configuration and RTL of commit a5aae53) |
+| Core clock 943 ps, top | met | -38.2 ps at SS after routing (TNS -0.23 ns), worst from u_part2's solver read port into u_solver (missed); hold 0.0 ps at FF; +10.5 ps after the tree | R21, flow report with the extracted parasitics of each corner |
+| Clock balance across the levels | skew under 100 ps | partitions' registers 729.3 to 736.7 ps against the core tree's 731.4 ps (estimate at the tree) | R21 |
 | Utilization | 53% | 52.8% (partition); the top's spine is sized by routing | R07, R09 |
 | Channels | at most 12 um | 10.58 um west and east, 10.80 um beside the spine | R09 |
-| SLVT share | at most 35% of cells | 22.2% (partition, routed), 13.0% (top, placed) | `scripts/cell_share.py` on R14; R09 |
-| Hold buffers | under 10% of cell area | 4.25% at the partition | `scripts/cell_share.py` on the routed partition of R14 |
+| SLVT share | at most 35% of cells | 22.24% (partition, routed), 8.3% (top, routed) | `scripts/cell_share.py` on R18; R21 flow report |
+| Hold buffers | under 10% of cell area | 5.22% at the partition, 7.63% at the top after global routing | `scripts/cell_share.py` on R18 and on R21's global route |
 | Skew, shift groups 0 to 3 | under 80 ps | 111 ps register spread at SS (missed; 128 ps in R10) | R14, routed partition with its extracted parasitics, in a session of its own |
-| Slew | Liberty and SDC limits | none over at the partition (R14); 45 pins up to 28 ps over 320 ps in R10 | R14 sign-off run, R13 |
+| Slew | Liberty and SDC limits | none over at the partition (R22, R14); 45 pins up to 28 ps over 320 ps in R10 | R22 and R14 sign-off runs, R13 |
 | Skew, group 4 | under 80 ps | core and fabric tree means within 1 ps at the tree (estimate) | R15 |
-| Scan shift and memory BIST on netlists | pass on the final netlists | the partition's 4 chains of 1,570 pass on its routed netlist (R14); 16 chains and both BIST runs pass on netlists of placed databases; the top has no final netlist | `scripts/netlist_sim.py part-shift` on R14; placed databases of commit ddb4978 |
+| Scan shift and memory BIST on netlists | pass on the final netlists | the partition's 4 chains of 1,570 pass on its routed netlist (R18); 16 chains and both BIST runs pass on netlists of placed databases; not yet run on the routed top | `scripts/netlist_sim.py part-shift` on R18; placed databases of commit ddb4978 |
 | Size | about 128,000 instances | about 238,000 cells after synthesis | R02 |
-| Static drop in shift and in the stagger slot | 3% shared, 0.5% partition and 2.5% top | partition 0.078% in shift and 0.313% in the stagger slot on its routed database (R14); top 2.016% (estimate on an unrouted database) | `scripts/ir_shift.tcl` |
-| Functional static drop, partition | 0.4% of VDD at its own level | within the limit (R14); 0.52% VDD and 0.60% VSS on R10 (R13), whose east edge is now covered by a strap | R14 sign-off run, R13 |
-| DRC and LVS, partition | clean | DRC deck 3 of 3 passed; LVS traced (no ASAP7 deck) 7 of 7 | R12, R13, R14 |
-| Clock-pin slew, partition | at most 60 ps at TT | passes (R14); 89.9 ps on 2 pins in R10 | R14 sign-off run, R13 |
-| Functional IR drop and DRC and LVS of the top | see the specification | not yet measured | the top is not routed |
+| Static drop in shift and in the stagger slot | 3% shared, 0.5% partition and 2.5% top | partition 0.078% in shift and 0.311% in the stagger slot on its routed database (R18); top 2.016% (estimate on an unrouted database) | `scripts/ir_shift.tcl` |
+| Functional static drop, partition | 0.4% of VDD at its own level | 0.450% VDD and 0.430% VSS at the north edge (missed, R22); within the limit on R14, before the M5 straps were centred | R22, R14 sign-off runs |
+| DRC and LVS, partition | clean | DRC deck 3 of 3 passed; LVS traced (no ASAP7 deck) 7 of 7 | R22, R14 |
+| Clock-pin slew, partition | at most 60 ps at TT | passes, and port skew too | R22 sign-off run |
+| Functional IR drop and DRC and LVS of the top | see the specification | not yet measured; the top is routed (R21) and its whole sign-off run is still to come | R21 |
 
 Figures that rest on the SRAM macros' typical-only timing views are
 estimates, since the kit's fakeram views have no slow or fast corner.
 
 ## Status
 
-RTL freeze: the RTL of commit 65bc39f (`rtl/`). A flag register for the
-egress output gate's enable was tried after the freeze, with its reason
-from R17, and taken back when R19 showed that the enable misses for the
-fan-out of the signal behind it. A later RTL change needs a reason from a
-report, a review or a failing test.
+RTL freeze: the RTL of commit 65bc39f (`rtl/`), with one change since, in
+commit db08ef1: the egress output register's clock gate opens on
+`~out_valid_q | m_axis_tready` rather than on the FIFO's read strobe,
+whose 45-pin fan-out left the gate's enable 76.4 ps short after the tree
+(R19). A flag register tried before for the same enable was taken back. A
+later RTL change needs a reason from a report, a review or a failing test.
 
 Closed: the specification and interface, the bit-accurate reference model,
 the whole RTL at full size, the self-checking testbench with its twelve runs,
 constraints for both levels in all four modes, the flow at both levels on a
 scripted floorplan, scan insertion and stitching, clock trees with SRAM
-taps, a trim of early branches and the partitions balanced at the top, the
-partition routed with its GDS, the scan shift and memory BIST simulations
-on netlists, and CI with mutants and coverage.
+taps, a trim of early branches and the partitions balanced at the top,
+both levels routed with their GDS, the partition's whole sign-off run, the
+scan shift and memory BIST simulations on netlists, and CI with mutants and
+coverage.
 
-Open, each with its figure in `signoff/pending`: the partition's hold at
-one SRAM, its clock spread after routing, which the tree trim works on
-estimates and routing moves by up to 57 ps, the top's global routing, which
-diverges in the spine or the east channel, and so its detailed routing, GDS
-and sign-off run, the scan chain lengths, the size of both levels against
-the estimate, four mutant survivors that no top-level input reaches, and
-the bench's run time. The flat timing and skew scripts have run only on
-development inputs. A post-route ECO stage was tried on the routed
-partition (793 hold buffers at one SRAM's inputs) and is not part of the
-flow: beside the other runs, its detailed routing was killed for memory at
-19.8 GB, a fifth into its first round.
+Open, each with its figure in `signoff/pending`: the partition's setup at
+SS in func and mbist and its static drop at the north edge (the flow now
+centres the M6 straps, not yet routed), the top's setup after routing and
+its whole sign-off run, the shift groups' clock spread, the scan chain
+lengths, the size of both levels against the estimate, four mutant
+survivors that no top-level input reaches, and the bench's run time. The
+flat timing and skew scripts have run only on development inputs. A
+post-route ECO stage was tried on the routed partition of R14 (793 hold
+buffers at one SRAM's inputs) and is not part of the flow: beside the
+other runs, its detailed routing was killed for memory at 19.8 GB, a fifth
+into its first round.
 
 `signoff` is the project's sign-off command. It is installed on the machine
 and is not part of this repository.
