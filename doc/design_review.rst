@@ -38,13 +38,13 @@ R9     medium    Group 4 spans the ``clk`` and ``hclk`` trees; unbalanced, its  
                  skew exceeds 80 ps and lands on shift hold.                      multiplexer.                                                      mode; tree means met within 1 ps
                                                                                                                                                     at CTS (run R15)
 R10    high      At 1.4 W/mm2 with checkerboard bumps the bump-to-partition       Shares of 0.4% (partition) and 2.0% (top) at 1.0 times power;     sign-off ir at the partition:
-                 drop is about 2.0%, over the planned 1.7% top share.             M8 and M9 straps sized under the bump lands.                      0.52% and 0.60% against 0.4%
-                                                                                                                                                    (R13); the top not yet run
+                 drop is about 2.0%, over the planned 1.7% top share.             M8 and M9 straps sized under the bump lands.                      0.450% and 0.430% against 0.4%
+                                                                                                                                                    (R22); the top not yet run
 R11    medium    Six one-edge macros need 392 um of pin edge; two edges of a      Macros on three edges or in pairs facing a shared logic strip,    partition placement, runs R05
                  150 um partition give 283 um.                                    no rotation.                                                      and R07, pictures in ``runs/``
-R12    high      About 1,200 SRAM inputs per partition need 55 ps of hold, so     SRAM clock pins driven from an early tap of the register tree.    SRAM taps within 23 ps of target
-                 hold buffers reach 11.6 to 13.5% of cell area.                                                                                     (R14); hold buffers 4.59% of
-                                                                                                                                                    area, routed partition (R10)
+R12    high      About 1,200 SRAM inputs per partition need 55 ps of hold, so     SRAM clock pins driven from an early tap of the register tree.    hold met at every SRAM input in
+                 hold buffers reach 11.6 to 13.5% of cell area.                                                                                     every mode and corner (R22); hold
+                                                                                                                                                    buffers 5.22% of area (R18)
 S1     high      After one slot, DATA(3) needs PILOT(4) of a later slot that may  With one sector-slot outstanding, a DATA period drains: it is     bench ``drain``
                  never come, so the last sector's data stays upstream.            equalized with its own weights and the stream restarts with two
                                                                                   PILOT periods.

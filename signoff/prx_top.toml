@@ -67,6 +67,48 @@ what   = "constant_output"
 names  = ["m_axis_tdata[60]", "m_axis_tdata[61]"]
 reason = "m_axis_tdata[61:60] are reserved and driven 0 (interface specification, section 3)"
 
+# Crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_test.u_reset_sync.stage"]
+reason = "rst_n is asynchronous and synchronized on clk by two stages for assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ahb_hresetn"]
+to     = ["u_core_regs.u_fabric_reset_sync.stage"]
+reason = "the fabric reset reaches the core's shadow logic through a two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_test.reset_stage3_q"]
+to     = ["u_regs.u_core_reset_sync.stage"]
+reason = "the core reset, synchronized into hclk, clears the fabric's request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.core_req", "u_core_regs.core_ack", "u_core_regs.core_loaded"]
+reason = "request, acknowledge and loaded flag of the four-phase level handshake between hclk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.core_addr", "u_regs.core_wdata", "u_regs.core_write", "u_regs.core_config"]
+to     = ["u_core_regs.addr_q", "u_core_regs.wdata_q", "u_core_regs.write_q", "u_core_regs.config_q", "u_core_regs.state_q"]
+reason = "address, data and configuration are held by the fabric while its request is up, and taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.core_rdata"]
+to     = ["u_regs.read_data_q"]
+reason = "read data are held by the core while its acknowledge is up, and taken on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from   = ["ahb_hresetn", "rst_n"]
+modes  = ["capture"]
+reason = "in scan test both reset pins reach the registers directly, and the tester holds them steady through capture"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0, "SDFH*/SE" = 0 }
