@@ -1,0 +1,49 @@
+==================================================
+R23 Top: first sign-off checks on the routed top
+==================================================
+
+The routed top of R21, with the partition views of R18, was checked by
+``signoff run signoff/prx_top.toml --only`` on every check but the
+long-running ones (bench on netlists, coverage, mutants, equivalence, RTL
+comparison, power, IR drop and DRC), so this is not the whole sign-off
+run. Configuration of commit 112d582. The first try stopped at once,
+because the command reads every macro at TT and the partition had only
+slow and fast views; the flow now writes a typical view too, in a session
+of its own.
+
+=============  ===========  ===============================================================
+Check          Result       Finding
+=============  ===========  ===============================================================
+placement      pass
+size           pass         cells inside the partition not counted
+grid           pass
+parasitics     pass         SPEF for SS, TT and FF
+corners        pass
+routing        pass
+lvs            pass         traced, no ASAP7 deck; the partition traced to its pins
+structure      fail, fixed  two reserved and one unneeded input bit, two reserved outputs;
+                            listed with their reasons, then 7 of 7 (``--only structure``)
+crossings      fail, fixed  the AHB bridge's handshake, held data and reset synchronizers
+                            unlisted; listed by scheme, then 13 of 13 (``--only crossings``)
+slack          fail         setup -38.2 ps at SS (func, mbist, 26 endpoints); hold -5.8 ps
+                            at FF (3 endpoints at ingress edge registers); output hold at
+                            ``scan_clk_out`` -20.3 ps at FF in shift and capture
+electrical     fail         one pin 3.7 ps over the 320 ps slew limit; the ``clk`` port
+                            meets the clock multiplexers without a buffer
+macros         fail         the top's database holds R14's partition abstract, whose
+                            obstructions differ from R18's LEF
+=============  ===========  ===============================================================
+
+The setup misses are the solver read paths of R21. The hold misses sit at
+the ingress edge registers, fed straight from ``s_axis_tdata``, and at the
+forwarded shift clock ``scan_clk_out``, whose output budget the tree's
+forwarded tap misses by up to 20 ps at FF. The abstract mismatch comes from
+building the top's placement on R14's views and its tree and routing on
+R18's: the next top run starts from synthesis with the current views.
+
+The project's scripts ran on the final netlists of both levels:
+``scripts/netlist_sim.py all`` passed the scan shift through all 16 chains
+of 1,959 flip-flops with the stagger in place (39.2 us simulated in 17 s),
+and the memory BIST run and the BIST run with a stuck SRAM bit (1,345 s in
+all, most of it building the simulator). ``scripts/cell_share.py`` gave 7.63%
+of the top's cell area in hold buffers and 8.30% SLVT cells.

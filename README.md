@@ -26,8 +26,13 @@ and misses setup by 3.6 ps (func) and 15.4 ps (mbist) at SS and the static
 drop by 0.05 points at its north edge. The top (R21) routed once its east
 channel was kept for wires and the nets behind its clock gates went on the
 default rule; the flow's report gives setup -38.2 ps at SS on a few solver
-read paths from the partitions and hold met at FF. The top's whole sign-off
-run is still to come. The following table gives the targets of the
+read paths from the partitions and hold met at FF. The sign-off command's
+checks other than the long-running ones ran on the routed top (R23): they
+pass placement, grid, routing, LVS (traced), crossings and structure, and
+fail on setup, on hold at a few ingress inputs and the forwarded shift
+clock, on one slew and the clock port's buffer, and on the partition
+abstract, which the top's placement took from R14. The top's whole
+sign-off run is still to come. The following table gives the targets of the
 statement of work against what has been measured so far. Each figure names
 its run record in `runs/` or the command, and the commit it was made from.
 
@@ -48,7 +53,7 @@ its run record in `runs/` or the command, and the commit it was made from.
 | Skew, shift groups 0 to 3 | under 80 ps | 111 ps register spread at SS (missed; 128 ps in R10) | R14, routed partition with its extracted parasitics, in a session of its own |
 | Slew | Liberty and SDC limits | none over at the partition (R22, R14); 45 pins up to 28 ps over 320 ps in R10 | R22 and R14 sign-off runs, R13 |
 | Skew, group 4 | under 80 ps | core and fabric tree means within 1 ps at the tree (estimate) | R15 |
-| Scan shift and memory BIST on netlists | pass on the final netlists | the partition's 4 chains of 1,570 pass on its routed netlist (R18); 16 chains and both BIST runs pass on netlists of placed databases; not yet run on the routed top | `scripts/netlist_sim.py part-shift` on R18; placed databases of commit ddb4978 |
+| Scan shift and memory BIST on netlists | pass on the final netlists | all 16 chains of 1,959 with the stagger, the BIST run and the BIST run with a stuck SRAM bit pass on the final netlists of both levels | `scripts/netlist_sim.py all` on R21 and R18 (R23) |
 | Size | about 128,000 instances | about 238,000 cells after synthesis | R02 |
 | Static drop in shift and in the stagger slot | 3% shared, 0.5% partition and 2.5% top | partition 0.078% in shift and 0.311% in the stagger slot on its routed database (R18); top 2.016% (estimate on an unrouted database) | `scripts/ir_shift.tcl` |
 | Functional static drop, partition | 0.4% of VDD at its own level | 0.450% VDD and 0.430% VSS at the north edge (missed, R22); within the limit on R14, before the M5 straps were centred | R22, R14 sign-off runs |
