@@ -34,6 +34,7 @@ R19    prx_top    3, 6936237    clock tree (stopped)   -76.4      -0.08       n/
 R20    prx_top    3, db08ef1    GRT (stopped)          -0.9       0           +10.0   96,345    n/a    n/a       ``r20_top_east_channel.rst``
 R21    prx_top    3, 0f60eef    GDS                    -38.2      -0.233      0.0     0         0      42,599    ``r21_top_gated_clock_rules.rst``
 R22    prx_part   3, a5aae53    sign-off run           -15.4      -0.035      met     n/a       n/a    80,546    ``r22_partition_signoff_r18.rst``
+R23    prx_top    3, 112d582    sign-off checks        -38.2      -0.233      -20.3   n/a       n/a    42,599    ``r23_top_first_signoff_checks.rst``
 =====  =========  ============  =====================  =========  ==========  ======  ========  =====  ========  ==========================================
 
 R03 and R04 ran on the working sources before the first commit of the
