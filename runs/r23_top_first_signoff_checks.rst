@@ -47,3 +47,11 @@ of 1,959 flip-flops with the stagger in place (39.2 us simulated in 17 s),
 and the memory BIST run and the BIST run with a stuck SRAM bit (1,345 s in
 all, most of it building the simulator). ``scripts/cell_share.py`` gave 7.63%
 of the top's cell area in hold buffers and 8.30% SLVT cells.
+
+``scripts/flat_checks.py`` read both final netlists with the extracted
+SPEF of each copy. Only its functional session at SS finished in this run
+(564 s); the other modes and corners were not run. It gives setup
+-19.0 ps (TNS -85.7 ps) flat, 19 ps better than the command's -38.2 ps
+through the partition's timing view, hold +21.7 ps, and a clock skew of
+156.0 ps over both levels against 100 ps (31,206 register clock pins at
+674.5 to 830.5 ps), most of it the spread inside the partitions.
