@@ -45,7 +45,7 @@ its run record in `runs/` or the command, and the commit it was made from.
 | Coverage | 90% lines and branches | 99.1% lines, 97.7% branches (top); partition passed with all twelve tests | `make ci` on 4706ca4; `signoff run --only coverage` on the partition, commit 2ba9a83 content |
 | Core clock 943 ps, partition, routed | met at SS, hold met at FF | setup -3.6 ps (func) and -15.4 ps (mbist) at SS on 9 endpoints (missed); hold met in every mode and corner; 0 router violations | R22 sign-off run on the routed partition of R18 (configuration and RTL of commit a5aae53) |
 | Core clock 943 ps, top | met | -38.2 ps at SS after routing (TNS -0.23 ns), worst from u_part2's solver read port into u_solver (missed); hold 0.0 ps at FF; +10.5 ps after the tree | R21, flow report with the extracted parasitics of each corner |
-| Clock balance across the levels | skew under 100 ps | partitions' registers 729.3 to 736.7 ps against the core tree's 731.4 ps (estimate at the tree) | R21 |
+| Clock balance across the levels | skew under 100 ps | 156.0 ps over both levels at SS in func, flat with extracted parasitics (missed), most of it inside the partitions; their mean insertion was within 5.3 ps of the core tree's at the tree | `scripts/flat_checks.py` on R21 and R18 (R23); R21 |
 | Utilization | 53% | 52.8% (partition); the top's spine is sized by routing | R07, R09 |
 | Channels | at most 12 um | 10.58 um west and east, 10.80 um beside the spine | R09 |
 | SLVT share | at most 35% of cells | 22.24% (partition, routed), 8.3% (top, routed) | `scripts/cell_share.py` on R18; R21 flow report |
@@ -84,15 +84,16 @@ coverage.
 
 Open, each with its figure in `signoff/pending`: the partition's setup at
 SS in func and mbist and its static drop at the north edge (the flow now
-centres the M6 straps, not yet routed), the top's setup after routing and
-its whole sign-off run, the shift groups' clock spread, the scan chain
-lengths, the size of both levels against the estimate, four mutant
+centres the M6 straps, not yet routed), the top's setup and hold after
+routing, one slew and its clock port's buffer, its partition abstract from
+an older build and its whole sign-off run, the clock skew over both levels
+and within the shift groups, the scan chain lengths, the size of both levels against the estimate, four mutant
 survivors that no top-level input reaches, and the bench's run time. The
-flat timing and skew scripts have run only on development inputs. A
-post-route ECO stage was tried on the routed partition of R14 (793 hold
-buffers at one SRAM's inputs) and is not part of the flow: beside the
-other runs, its detailed routing was killed for memory at 19.8 GB, a fifth
-into its first round.
+flat timing and skew script has run on the final netlists in functional
+mode at SS only (R23). A post-route ECO stage was tried on the routed
+partition of R14 (793 hold buffers at one SRAM's inputs) and is not part of
+the flow: beside the other runs, its detailed routing was killed for memory
+at 19.8 GB, a fifth into its first round.
 
 `signoff` is the project's sign-off command. It is installed on the machine
 and is not part of this repository.
