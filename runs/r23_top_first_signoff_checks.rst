@@ -32,6 +32,12 @@ electrical     fail         one pin 3.7 ps over the 320 ps slew limit; the ``clk
                             meets the clock multiplexers without a buffer
 macros         fail         the top's database holds R14's partition abstract, whose
                             obstructions differ from R18's LEF
+clocks         fail         clock slew 62.55 ps at TT against 60 ps on 4 egress tag
+                            registers behind a gate whose nets route on the default rule
+sdc            pass
+constrained    pass
+exceptions     pass
+levels         fail         the partition's run (R22) is older than the egress RTL change
 =============  ===========  ===============================================================
 
 The setup misses are the solver read paths of R21. The hold misses sit at
