@@ -30,8 +30,9 @@ read paths from the partitions and hold met at FF. The sign-off command's
 checks other than the long-running ones ran on the routed top (R23): they
 pass placement, grid, routing, LVS (traced), crossings and structure, and
 fail on setup, on hold at a few ingress inputs and the forwarded shift
-clock, on one slew and the clock port's buffer, and on the partition
-abstract, which the top's placement took from R14. The top's whole
+clock, on one slew, the clock port's buffer and the clock slew at four
+egress registers, and on the partition abstract, which the top's placement
+took from R14. The top's whole
 sign-off run is still to come. The following table gives the targets of the
 statement of work against what has been measured so far. Each figure names
 its run record in `runs/` or the command, and the commit it was made from.
