@@ -61,3 +61,27 @@ SPEF of each copy. Only its functional session at SS finished in this run
 through the partition's timing view, hold +21.7 ps, and a clock skew of
 156.0 ps over both levels against 100 ps (31,206 register clock pins at
 674.5 to 830.5 ps), most of it the spread inside the partitions.
+
+``scripts/ir_shift.tcl`` on the routed top, with the partitions' shift
+power drawn at their supply pins and the bumps as sources, gave the
+following drops, against the top's share of 2.5% at 1.25 times power.
+
+=========  ====  ==========  =========  ========  =======
+Case       Rail  Power (mW)  Drop (mV)  Drop (%)  Verdict
+=========  ====  ==========  =========  ========  =======
+shift      VDD   49.579      1.83       0.290     pass
+shift      VSS   49.579      3.49       0.554     pass
+stagger    VDD   56.320      7.08       1.124     pass
+stagger    VSS   56.320      13.00      2.063     pass
+=========  ====  ==========  =========  ========  =======
+
+The maps below show the top's VSS rail in shift and in the stagger slot,
+where the busiest group's partition draws its shift current, and the
+partition's VDD rail in its functional workload (``scripts/ir_func_map.tcl``
+on R18, mapped and not judged, 0.663% at its worst on VSS with the
+script's own activity; the sign-off run R22 judges it at 0.450% on VDD).
+
+.. image:: ir_prx_top_shift_VSS.png
+.. image:: ir_prx_top_stagger_VSS.png
+.. image:: ir_prx_part_func_VDD.png
+.. image:: ir_prx_part_stagger_VDD.png

@@ -56,11 +56,11 @@ its run record in `runs/` or the command, and the commit it was made from.
 | Skew, group 4 | under 80 ps | core and fabric tree means within 1 ps at the tree (estimate) | R15 |
 | Scan shift and memory BIST on netlists | pass on the final netlists | all 16 chains of 1,959 with the stagger, the BIST run and the BIST run with a stuck SRAM bit pass on the final netlists of both levels | `scripts/netlist_sim.py all` on R21 and R18 (R23) |
 | Size | about 128,000 instances | about 238,000 cells after synthesis | R02 |
-| Static drop in shift and in the stagger slot | 3% shared, 0.5% partition and 2.5% top | partition 0.078% in shift and 0.311% in the stagger slot on its routed database (R18); top 2.016% (estimate on an unrouted database) | `scripts/ir_shift.tcl` |
+| Static drop in shift and in the stagger slot | 3% shared, 0.5% partition and 2.5% top | partition 0.078% in shift and 0.311% in the stagger slot (R18); top 0.554% in shift and 2.063% in the stagger slot, both on VSS, on the routed databases | `scripts/ir_shift.tcl` on R18 and R21 (R23, maps in `runs/`) |
 | Functional static drop, partition | 0.4% of VDD at its own level | 0.450% VDD and 0.430% VSS at the north edge (missed, R22); within the limit on R14, before the M5 straps were centred | R22, R14 sign-off runs |
 | DRC and LVS, partition | clean | DRC deck 3 of 3 passed; LVS traced (no ASAP7 deck) 7 of 7 | R22, R14 |
 | Clock-pin slew, partition | at most 60 ps at TT | passes, and port skew too | R22 sign-off run |
-| Functional IR drop and DRC and LVS of the top | see the specification | not yet measured; the top is routed (R21) and its whole sign-off run is still to come | R21 |
+| Functional IR drop and DRC of the top | see the specification | not yet measured; LVS (traced) passes on the routed top | R23 |
 
 Figures that rest on the SRAM macros' typical-only timing views are
 estimates, since the kit's fakeram views have no slow or fast corner.
