@@ -53,7 +53,7 @@ its run record in `runs/` or the command, and the commit it was made from.
 | Hold buffers | under 10% of cell area | 5.22% at the partition, 7.63% at the top after global routing | `scripts/cell_share.py` on R18 and on R21's global route |
 | Skew, shift groups 0 to 3 | under 80 ps | 111 ps register spread at SS (missed; 128 ps in R10) | R14, routed partition with its extracted parasitics, in a session of its own |
 | Slew | Liberty and SDC limits | none over at the partition (R22, R14); 45 pins up to 28 ps over 320 ps in R10 | R22 and R14 sign-off runs, R13 |
-| Skew, group 4 | under 80 ps | core and fabric tree means within 1 ps at the tree (estimate) | R15 |
+| Skew, group 4 | under 80 ps | core and fabric tree means within 2.0 ps in shift at the tree (9,048.9 and 9,050.9 ps, estimate) | R21 |
 | Scan shift and memory BIST on netlists | pass on the final netlists | all 16 chains of 1,959 with the stagger, the BIST run and the BIST run with a stuck SRAM bit pass on the final netlists of both levels | `scripts/netlist_sim.py all` on R21 and R18 (R23) |
 | Size | about 128,000 instances | about 238,000 cells after synthesis | R02 |
 | Static drop in shift and in the stagger slot | 3% shared, 0.5% partition and 2.5% top | partition 0.078% in shift and 0.311% in the stagger slot (R18); top 0.554% in shift and 2.063% in the stagger slot, both on VSS, on the routed databases | `scripts/ir_shift.tcl` on R18 and R21 (R23, maps in `runs/`) |
