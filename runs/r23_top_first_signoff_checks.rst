@@ -55,12 +55,26 @@ all, most of it building the simulator). ``scripts/cell_share.py`` gave 7.63%
 of the top's cell area in hold buffers and 8.30% SLVT cells.
 
 ``scripts/flat_checks.py`` read both final netlists with the extracted
-SPEF of each copy. Only its functional session at SS finished in this run
-(564 s); the other modes and corners were not run. It gives setup
--19.0 ps (TNS -85.7 ps) flat, 19 ps better than the command's -38.2 ps
-through the partition's timing view, hold +21.7 ps, and a clock skew of
-156.0 ps over both levels against 100 ps (31,206 register clock pins at
-674.5 to 830.5 ps), most of it the spread inside the partitions.
+SPEF of each copy. Its sessions at SS in func, shift and capture finished
+in this run (about 600 s each); mbist and the FF corner did not. The
+following table gives its figures.
+
+==========================  ===========  ===========  ===========
+Item                        func, SS     shift, SS    capture, SS
+==========================  ===========  ===========  ===========
+Setup WNS, flat             -19.0 ps     +900.8 ps    +900.8 ps
+Hold WNS, flat              +21.7 ps     -11.8 ps     -8.5 ps
+Skew over both levels       156.0 ps
+Skew, groups 0 to 3                      113.8 to
+                                         114.2 ps
+Skew, group 4                            62.4 ps
+==========================  ===========  ===========  ===========
+
+Flat setup is 19 ps better than the command's -38.2 ps through the
+partition's timing view. The shift hold miss is the output hold at
+``scan_clk_out``. The skews over both levels and within groups 0 to 3
+fail their limits of 100 and 80 ps, most of it the spread inside the
+partitions; group 4 passes.
 
 ``scripts/ir_shift.tcl`` on the routed top, with the partitions' shift
 power drawn at their supply pins and the bumps as sources, gave the
