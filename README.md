@@ -51,9 +51,9 @@ its run record in `runs/` or the command, and the commit it was made from.
 | Channels | at most 12 um | 10.58 um west and east, 10.80 um beside the spine | R09 |
 | SLVT share | at most 35% of cells | 22.24% (partition, routed), 8.3% (top, routed) | `scripts/cell_share.py` on R18; R21 flow report |
 | Hold buffers | under 10% of cell area | 5.22% at the partition, 7.63% at the top after global routing | `scripts/cell_share.py` on R18 and on R21's global route |
-| Skew, shift groups 0 to 3 | under 80 ps | 111 ps register spread at SS (missed; 128 ps in R10) | R14, routed partition with its extracted parasitics, in a session of its own |
+| Skew, shift groups 0 to 3 | under 80 ps | 113.8 to 114.2 ps in shift at SS, flat with extracted parasitics (missed), the partition's own spread | `scripts/flat_checks.py` on R21 and R18 (R23) |
 | Slew | Liberty and SDC limits | none over at the partition (R22, R14); 45 pins up to 28 ps over 320 ps in R10 | R22 and R14 sign-off runs, R13 |
-| Skew, group 4 | under 80 ps | core and fabric tree means within 2.0 ps in shift at the tree (9,048.9 and 9,050.9 ps, estimate) | R21 |
+| Skew, group 4 | under 80 ps | 62.4 ps in shift at SS over both of the top's trees, flat with extracted parasitics; FF not yet run | `scripts/flat_checks.py` on R21 (R23) |
 | Scan shift and memory BIST on netlists | pass on the final netlists | all 16 chains of 1,959 with the stagger, the BIST run and the BIST run with a stuck SRAM bit pass on the final netlists of both levels | `scripts/netlist_sim.py all` on R21 and R18 (R23) |
 | Size | about 128,000 instances | about 238,000 cells after synthesis | R02 |
 | Static drop in shift and in the stagger slot | 3% shared, 0.5% partition and 2.5% top | partition 0.078% in shift and 0.311% in the stagger slot (R18); top 0.554% in shift and 2.063% in the stagger slot, both on VSS, on the routed databases | `scripts/ir_shift.tcl` on R18 and R21 (R23, maps in `runs/`) |
@@ -90,8 +90,8 @@ routing, one slew and its clock port's buffer, its partition abstract from
 an older build and its whole sign-off run, the clock skew over both levels
 and within the shift groups, the scan chain lengths, the size of both levels against the estimate, four mutant
 survivors that no top-level input reaches, and the bench's run time. The
-flat timing and skew script has run on the final netlists in functional
-mode at SS only (R23). A post-route ECO stage was tried on the routed
+flat timing and skew script has run on the final netlists in func, shift
+and capture at SS only (R23). A post-route ECO stage was tried on the routed
 partition of R14 (793 hold buffers at one SRAM's inputs) and is not part of
 the flow: beside the other runs, its detailed routing was killed for memory
 at 19.8 GB, a fifth into its first round.
