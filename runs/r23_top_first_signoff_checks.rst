@@ -95,6 +95,14 @@ partition's VDD rail in its functional workload (``scripts/ir_func_map.tcl``
 on R18, mapped and not judged, 0.663% at its worst on VSS with the
 script's own activity; the sign-off run R22 judges it at 0.450% on VDD).
 
+``scripts/ir_func_map.tcl`` on the routed top, with its own activity
+(registers at 0.2 transitions a cycle, 179.0 mW), mapped 1.530% on VDD and
+3.190% on VSS in the functional case. The map is not a judgment, but it
+lies over the top's share of 2.5%, and VSS reads about twice VDD in every
+case of the top, which points at the VSS side of its grid or bumps. The
+sign-off command's ir check on the top has not run.
+
+.. image:: ir_prx_top_func_VSS.png
 .. image:: ir_prx_top_shift_VSS.png
 .. image:: ir_prx_top_stagger_VSS.png
 .. image:: ir_prx_part_func_VDD.png
