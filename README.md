@@ -88,7 +88,8 @@ SS in func and mbist and its static drop at the north edge (the flow now
 centres the M6 straps, not yet routed), the top's setup and hold after
 routing, one slew and its clock port's buffer, its partition abstract from
 an older build and its whole sign-off run, the clock skew over both levels
-and within the shift groups, the scan chain lengths, the size of both levels against the estimate, four mutant
+and within the shift groups, the top's functional drop map (3.19% on VSS
+with the script's activity, not judged), the scan chain lengths, the size of both levels against the estimate, four mutant
 survivors that no top-level input reaches, and the bench's run time. The
 flat timing and skew script has run on the final netlists in func, shift
 and capture at SS only (R23). A post-route ECO stage was tried on the routed
