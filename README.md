@@ -26,15 +26,15 @@ and misses setup by 3.6 ps (func) and 15.4 ps (mbist) at SS and the static
 drop by 0.05 points at its north edge. The top (R21) routed once its east
 channel was kept for wires and the nets behind its clock gates went on the
 default rule; the flow's report gives setup -38.2 ps at SS on a few solver
-read paths from the partitions and hold met at FF. The sign-off command's
+read paths from the partitions and hold at 0.0 ps at FF. The sign-off command's
 checks other than the long-running ones ran on the routed top (R23): they
 pass placement, grid, routing, LVS (traced), crossings and structure, and
 fail on setup, on hold at a few ingress inputs and the forwarded shift
 clock, on one slew, the clock port's buffer and the clock slew at four
 egress registers, and on the partition abstract, which the top's placement
-took from R14. The top's whole
-sign-off run is still to come. The following table gives the targets of the
-statement of work against what has been measured so far. Each figure names
+took from R14. The top's whole sign-off run is still to come. The
+following table gives the targets of the statement of work against what
+has been measured so far. Each figure names
 its run record in `runs/` or the command, and the commit it was made from.
 
 | Target | Limit | Measured | Run |
