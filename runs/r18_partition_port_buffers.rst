@@ -64,7 +64,8 @@ Detailed routing then ran on its own (8 threads, 1 h 47 min, peak
 
 The flow's final report, with the SPEF read for each corner, and the
 project's cell-share script on the final database give the following
-figures against R14.
+figures. R14's timing figures are those of its sign-off run, its others
+those of its own records.
 
 ==========================  ==================  ==================
 Item                        R14                 R18
@@ -80,7 +81,8 @@ Mean clock insertion, FF    198.1 ps            217.0 ps
 ==========================  ==================  ==================
 
 The partition's views were written from this database, one corner a
-session, and the top was built with them (R21). On the routed netlist
+session. The top of R21 was placed with R14's views and took these from
+its clock tree on. On the routed netlist
 ``scripts/netlist_sim.py part-shift`` passed (4 chains of 1,570, 171 s),
 and ``scripts/ir_shift.tcl`` gave 0.078% (VDD) in shift and 0.311% in the
 stagger slot, against the level's share of 0.5%.

@@ -26,7 +26,9 @@ The detailed placer moves a cell at most 500 sites (27 um), so repeaters
 need rows at a shorter pitch than that. With the rows cut, the port
 ``m_axis_tready`` reached the spine through two repeaters, and placement
 timing (ideal clocks) was -50.1 ps at the ingress ready register and
--20.4 ps at ``u_egress.complete_q``, TNS -0.18 ns.
+-20.4 ps at ``u_egress.complete_q``, TNS -0.18 ns. Synthesis had shared
+the gate's new enable term with the logic of ``load``, so the enable still
+hung on a 31-pin buffer of that net, at +70.6 ps with ideal clocks.
 
 The tree balanced both levels as in R17, and repair after it left one
 endpoint 0.9 ps short, the output gate's enable (R17: -82.8 ps), with

@@ -76,7 +76,8 @@ behind it takes 231 ps:
   u_solver.off_im[4][5]$_DFFE_PP_/D                 1542.7
   slack (VIOLATED)                                   -38.2
 
-Setup came out 38 ps worse than at global routing, since the extracted
-wires of the spine are slower than the estimate. These endpoints are the
-first work for the ECO stage. The top's whole sign-off run was not done in
+Setup came out 38 ps worse than at global routing, where the parasitics
+were estimated. The cause was not analysed beyond this path, whose weak
+driver on a long spine wire points at extracted wires slower than the
+estimate. These endpoints are the first work for the ECO stage. The top's whole sign-off run was not done in
 this run.

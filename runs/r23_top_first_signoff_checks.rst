@@ -9,7 +9,8 @@ comparison, power, IR drop and DRC), so this is not the whole sign-off
 run. Configuration of commit 112d582. The first try stopped at once,
 because the command reads every macro at TT and the partition had only
 slow and fast views; the flow now writes a typical view too, in a session
-of its own.
+of its own. The view used here was written by calling the flow's abstract
+step directly with the same settings; the make target itself has not run.
 
 =============  ===========  ===============================================================
 Check          Result       Finding

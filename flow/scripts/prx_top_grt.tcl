@@ -4,8 +4,9 @@
 # The egress FIFO's 64 gates each drive a subtree over the whole FIFO, and
 # the tree builder gives each subtree's root a double-spaced rule. In R20
 # and R21 those roots took most of the overflow where the FIFO stands, and
-# global routing diverged. Behind a gate the nets are short, so they route
-# on the default rule.
+# global routing diverged. Every net behind a clock gate at the top routes
+# on the default rule, at the cost of some clock slew (R23); the core and
+# fabric trees keep the tree builder's rule.
 
 set block [ord::get_db_block]
 set released 0

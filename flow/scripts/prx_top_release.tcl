@@ -18,8 +18,8 @@ puts "Released $released fixed registers"
 
 # Clock gates at the centre of their registers. Global placement pulls a
 # gate to the logic of its enable, so in R20 the egress FIFO's 64 gates
-# stood in two clusters and their trees, with double-spaced roots,
-# overflowed global routing there.
+# stood in two clusters where global routing overflowed. The move alone did
+# not cure that overflow (R21), which the rule change before routing did.
 set moved 0
 foreach inst [[ord::get_db_block] getInsts] {
   if { ![string match ICG* [[$inst getMaster] getName]] } { continue }

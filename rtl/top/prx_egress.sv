@@ -153,8 +153,8 @@ module prx_egress
       out_valid_q <= 1'b0;
 
   // The gate opens whenever the output register may change, whether or not
-  // an entry is complete. Its clock comes ahead of the registers', so its
-  // enable is kept off the fan-out of load (R19).
+  // an entry is complete, so its enable leaves out the complete count (R19).
+  // Synthesis may still share this term with load's logic (R20).
   assign out_enable = ~out_valid_q | m_axis_tready;
 
   prx_clock_gate u_out_gate (
