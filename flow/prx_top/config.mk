@@ -65,6 +65,15 @@ export PART_CLOCK_INSERTION    = $(PART_VIEWS)/prx_part_clock_slow.txt
 export PART_CLOCK_BUFFER       = BUFx12_ASAP7_75t_L
 export CLOCK_BALANCE_TOLERANCE = 10
 
+# The clk port drives six multiplexers across the spine through a buffer of
+# its own. The forwarded shift clock lags the registers' mean by 60 ps at SS,
+# about 30 ps at FF, where the tap at the mean missed hold by 20.3 ps (R23).
+# Gated clock nets on the default rule keep their SS slew under 75 ps, about
+# 50 ps at TT against the limit of 60 ps.
+export CLOCK_PORT_BUFFER       = clk BUFx12_ASAP7_75t_L
+export FORWARDED_CLOCK_LAG     = 60
+export CLOCK_GATED_SLEW        = 75
+
 # Scan: group 4 is every top register but those of the test controller,
 # which holds the retimed enable, the reset synchronizer and the shift
 # clock generator

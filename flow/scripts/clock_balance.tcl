@@ -500,8 +500,11 @@ proc clock_anchor_merge { } {
 # of the registers it stands for, which breaks its own port budget. The
 # gate in front of the port takes its clock from the tap of the register
 # tree whose arrival, plus the gate and the wire to the port, meets the
-# registers' mean.
-proc forwarded_clock_tap { port_name root registers { rounds 3 } { tolerance 15.0 } } {
+# registers' mean. Delay buffers behind the gate then make the port's edge
+# lag that mean: with the tap at the mean, the port's hold against it missed
+# by 7.3 ps at SS and 20.3 ps at FF (R23), since a clock taken as data earns
+# no credit for the tree it shares with the registers.
+proc forwarded_clock_tap { port_name root registers lag delay_buffer { rounds 3 } { tolerance 15.0 } } {
   set block [ord::get_db_block]
   set net [[$block findBTerm $port_name] getNet]
 
@@ -543,5 +546,22 @@ proc forwarded_clock_tap { port_name root registers { rounds 3 } { tolerance 15.
     $clock_pin disconnect
     $clock_pin connect [$block findNet $tap_net]
     estimate_parasitics -placement
+  }
+
+  for { set count 0 } { $count < 16 } { incr count } {
+    set port_net [[$block findBTerm $port_name] getNet]
+    set driver [clock_trim_driver $port_net]
+    set arrival [clock_trim_arrival [clock_trim_pin_name [clock_trim_output $driver]]]
+    if { $arrival >= $target + $lag } {
+      break
+    }
+    insert_buffer -net [$port_net getName] -buffer_cell $delay_buffer \
+      -buffer_name ${port_name}_delay_$count -net_name ${port_name}_delayed_$count
+    estimate_parasitics -placement
+  }
+  puts [format "Forwarded clock %s: %d delay buffers, edge at %.1f ps, %.1f ps after the registers' mean" \
+    $port_name $count $arrival [expr { $arrival - $target }]]
+  if { $arrival < $target + $lag } {
+    error "forwarded clock $port_name lags the registers' mean by less than $lag ps"
   }
 }

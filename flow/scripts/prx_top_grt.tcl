@@ -10,6 +10,7 @@
 
 set block [ord::get_db_block]
 set released 0
+set gated_nets {}
 foreach inst [$block getInsts] {
   if { ![string match ICG* [[$inst getMaster] getName]] } { continue }
   set nets [list [[$inst findITerm GCLK] getNet]]
@@ -21,6 +22,7 @@ foreach inst [$block getInsts] {
       $net setNonDefaultRule NULL
       incr released
     }
+    lappend gated_nets $net
     foreach iterm [$net getITerms] {
       set load [$iterm getInst]
       if { ![$iterm isInputSignal] || $load == $inst } { continue }
@@ -34,3 +36,38 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Default rule on $released clock nets behind clock gates"
+
+# Drivers one size up where a register's clock slew at SS is over
+# CLOCK_GATED_SLEW. On the default rule 4 egress tag registers stood at
+# 62.55 ps at TT against the 60 ps limit (R23); SS slews are about 1.5
+# times TT's in the kit's buffer tables.
+set next_size [dict create BUFx4 BUFx6f BUFx6f BUFx8 BUFx8 BUFx12 BUFx12 BUFx16f \
+  ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5]
+set db [ord::get_db]
+estimate_parasitics -placement
+set upsized 0
+foreach net $gated_nets {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if { $slew != "" && $slew > $worst } { set worst $slew }
+    }
+  }
+  if { $worst <= $::env(CLOCK_GATED_SLEW) } { continue }
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { set driver [$iterm getInst] }
+  }
+  if { $driver == "NULL" } { continue }
+  if { ![regexp {^([A-Za-z0-9]+)(_ASAP7_.*)$} [[$driver getMaster] getName] -> size suffix] } { continue }
+  if { ![dict exists $next_size $size] } { continue }
+  set master [$db findMaster [dict get $next_size $size]$suffix]
+  if { $master == "NULL" } { continue }
+  puts [format "Clock slew %.1f ps on %s: %s to %s" $worst [$net getName] [[$driver getMaster] getName] [$master getName]]
+  $driver swapMaster $master
+  incr upsized
+}
+puts "Upsized $upsized drivers of gated clock nets"
