@@ -8,6 +8,9 @@ FLOW_ROOT       := $(abspath $(FLOW_DIR)/..)
 FLOW_SCRIPTS    := $(FLOW_DIR)/scripts
 FLOW_BUILD      ?= $(FLOW_ROOT)/build/flow
 FLOW_CORES      ?= 8
+# Detailed routing is most of a level's run and its result depends on the
+# thread count, so it gets a pinned count of its own
+FLOW_ROUTE_CORES ?= 10
 FLOW_HOME       ?= /opt/orfs/flow
 FLOW_PYTHON     ?= python3
 
@@ -129,7 +132,7 @@ $(3)/5_1_grt.odb: $(3)/4_cts.odb
 	$(2) do-5_1_grt
 
 $(3)/5_route.odb: $(3)/5_1_grt.odb
-	$(2) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(2) NUM_CORES=$(FLOW_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(3)/6_final.odb: $(3)/5_route.odb
 	$(2) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

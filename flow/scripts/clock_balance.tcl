@@ -555,7 +555,9 @@ proc forwarded_clock_tap { port_name root registers lag delay_buffer { rounds 3 
     if { $arrival >= $target + $lag } {
       break
     }
+    set box [$driver getBBox]
     insert_buffer -net [$port_net getName] -buffer_cell $delay_buffer \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
       -buffer_name ${port_name}_delay_$count -net_name ${port_name}_delayed_$count
     estimate_parasitics -placement
   }
