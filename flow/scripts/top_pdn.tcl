@@ -15,12 +15,46 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
+
+# Meshes under the bumps
+# The bumps stand on the 50 um array of the drop scripts, centred on the die
+# with as many rows and columns as keep every 25 um land inside it. The M8 and
+# M9 pairs repeat every 12.5 um from 6.25 um beside a bump centre, so that
+# every land holds two straps of each net, mirrored about its centre and
+# 4.25 um inside its edge. At a 25 um pitch from 5.0 um each land held one
+# strap of each net, at opposite corners, and every VDD land also reached
+# 0.14 um onto a second VDD strap, which the drop analysis fed too. VSS then
+# dropped 2.7 times as much as VDD under the same load.
+set bump_pitch 50.0
+set bump_land  25.0
+set mesh_pitch 12.5
+set mesh_width 1.6
+set mesh_space 0.8
+
+# pdngen measures the offset from the core edge to the centre of the first
+# strap of a pair, which is VSS
+proc mesh_offset {low high core_low} {
+  global bump_pitch bump_land mesh_pitch mesh_width mesh_space
+  set size  [expr {$high - $low}]
+  set count [expr {int(($size - $bump_land) / $bump_pitch) + 1}]
+  set first [expr {$low + ($size - ($count - 1) * $bump_pitch) / 2.0}]
+  set strap [expr {$first - $mesh_pitch / 2.0 - ($mesh_width + $mesh_space) / 2.0 - $core_low}]
+  return [format %.3f [expr {fmod(fmod($strap, $mesh_pitch) + $mesh_pitch, $mesh_pitch)}]]
+}
+
+set die  [[ord::get_db_block] getDieArea]
+set core [ord::get_db_core]
+set m8_offset [mesh_offset [ord::dbu_to_microns [$die yMin]] [ord::dbu_to_microns [$die yMax]] \
+  [ord::dbu_to_microns [$core yMin]]]
+set m9_offset [mesh_offset [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die xMax]] \
+  [ord::dbu_to_microns [$core xMin]]]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_space -pitch $mesh_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_space -pitch $mesh_pitch -offset $m9_offset
+
+# Connections
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-
 # The default vias above M6 break the deck's cut spacing
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
