@@ -54,17 +54,17 @@ early: prx_part-place prx_top-synth
 # Both levels to GDS, the sign-off command on each, the project's own checks
 # and the hand-off views. It takes hours and runs outside CI; make -k runs
 # every part past a failure.
-.PHONY: signoff signoff-part signoff-top checks netlist-sim ir flat-checks
+.PHONY: signoff signoff-part signoff-top checks netlist-sim ir flat-checks bump-sources bump-check
 
 signoff: signoff-part signoff-top checks handoff
 
 signoff-part: vectors $(FLOW_PART_RESULT)/6_final.gds prx_part-final-report
 	signoff run signoff/prx_part.toml -j $(JOBS) --record --out build/signoff/prx_part
 
-signoff-top: vectors signoff-part $(FLOW_TOP_RESULT)/6_final.gds prx_top-final-report
+signoff-top: vectors signoff-part bump-check $(FLOW_TOP_RESULT)/6_final.gds prx_top-final-report
 	signoff run signoff/prx_top.toml -j $(JOBS) --record --out build/signoff/prx_top
 
-checks: netlist-sim ir flat-checks
+checks: netlist-sim ir flat-checks bump-check
 
 netlist-sim: $(FLOW_PART_RESULT)/6_final.odb $(FLOW_TOP_RESULT)/6_final.odb
 	$(PYTHON) scripts/netlist_sim.py all
@@ -83,6 +83,14 @@ ir: $(FLOW_PART_RESULT)/6_final.odb $(FLOW_TOP_RESULT)/6_final.odb $(FLOW_PART_A
 	IR_LEVEL=prx_part $(IR_RUN) scripts/ir_func_map.tcl
 	IR_LEVEL=prx_top $(IR_RUN) scripts/ir_shift.tcl
 	IR_LEVEL=prx_top $(IR_RUN) scripts/ir_func_map.tcl
+
+# Bump feed points of the top's ir check, generated into signoff/ and
+# compared with the top's final database before its sign-off run
+bump-sources: $(FLOW_TOP_RESULT)/6_final.odb
+	$(PYTHON) scripts/bump_sources.py --odb $<
+
+bump-check: $(FLOW_TOP_RESULT)/6_final.odb
+	$(PYTHON) scripts/bump_sources.py --check --odb $<
 
 # ============================================================================
 # Continuous integration

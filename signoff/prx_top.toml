@@ -1,7 +1,7 @@
 # ============================================================================
 # prx_top.toml : sign-off configuration of the top level
 # ============================================================================
-include = "signoff/prx_top.limits.toml"
+include = ["signoff/prx_top.limits.toml", "signoff/prx_top_bumps.toml"]
 design  = "designs/prx_top.json"
 patience = 4
 
