@@ -518,6 +518,17 @@ The partition's grid is M1 and M2 rails with M5 and M6 straps, and its supply
 pins are its M6 straps. The top adds M7 straps, which also join the
 partitions' M6 pins, and M8 and M9 meshes to the bumps.
 
+The bump array is centred on the die, with as many rows and columns as keep
+every land inside it. The M8 and M9 straps are 1.6 um wide, in VSS and VDD
+pairs 2.4 um apart, and the pairs repeat every 12.5 um from 6.25 um beside
+the bump centres. Every land then holds two straps of each net on each
+layer, mirrored about its centre and 4.25 um inside its edge, so both rails
+are fed alike. The offsets follow from the die. At a 25 um pitch each land
+held one strap of each net, the VDD lands also touched a second VDD strap,
+and VSS dropped about twice as much as VDD (run R24). The top's sign-off
+configuration feeds each net at points 1.6 um apart along its straps within
+each land.
+
 The static drop limit is 3% of VDD per rail at 1.25 times the workload's
 power, shared between the levels because their drops add. At 1.0 times power
 the limits are 0.4% from a partition's pins to its cells and 2.0% from the
@@ -543,8 +554,8 @@ Level      Database           Case               Worst drop      Limit
 =========  =================  =================  ==============  =======
 prx_part   after clock tree   shift x 1.25       0.056% (VSS)    0.5%
 prx_part   after clock tree   stagger slot       0.224% (VSS)    0.5%
-prx_top    detailed placed    shift x 1.25       0.530% (VSS)    2.5%
-prx_top    detailed placed    stagger slot       2.016% (VSS)    2.5%
+prx_top    global placed      shift x 1.25       1.343% (VSS)    2.5%
+prx_top    global placed      stagger slot       1.105% (VSS)    2.5%
 =========  =================  =================  ==============  =======
 
 The functional maps at 1.25 times power are drawn with a default activity

@@ -35,9 +35,14 @@ R20    prx_top    3, db08ef1    GRT (stopped)          -0.9       0           +1
 R21    prx_top    3, 0f60eef    GDS                    -38.2      -0.233      0.0     0         0      42,599    ``r21_top_gated_clock_rules.rst``
 R22    prx_part   3, a5aae53    sign-off run           -15.4      -0.035      met     n/a       n/a    80,546    ``r22_partition_signoff_r18.rst``
 R23    prx_top    3, 112d582    sign-off checks        -38.2      -0.233      -20.3   n/a       n/a    42,599    ``r23_top_first_signoff_checks.rst``
+R24    prx_top    3, 50c55b9    global placement       n/a        n/a         n/a     n/a       n/a    41,356    ``r24_top_grid_bumps.rst``
 =====  =========  ============  =====================  =========  ==========  ======  ========  =====  ========  ==========================================
 
 R03 and R04 ran on the working sources before the first commit of the
 flow, and are kept for the decisions they led to. Records R01 (model
 arithmetic) and R02 (first synthesis) decided the number formats and the
 tap count before any placement.
+
+R24 placed the top on a partition abstract written from the partition's
+floorplan, to compare two grids on one placement, so its timing is not
+given.

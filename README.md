@@ -56,11 +56,11 @@ its run record in `runs/` or the command, and the commit it was made from.
 | Skew, group 4 | under 80 ps | 62.4 ps in shift at SS over both of the top's trees, flat with extracted parasitics; FF not yet run | `scripts/flat_checks.py` on R21 (R23) |
 | Scan shift and memory BIST on netlists | pass on the final netlists | all 16 chains of 1,959 with the stagger, the BIST run and the BIST run with a stuck SRAM bit pass on the final netlists of both levels | `scripts/netlist_sim.py all` on R21 and R18 (R23) |
 | Size | about 128,000 instances | about 238,000 cells after synthesis | R02 |
-| Static drop in shift and in the stagger slot | 3% shared, 0.5% partition and 2.5% top | partition 0.078% in shift and 0.311% in the stagger slot (R18); top 0.554% in shift and 2.063% in the stagger slot, both on VSS, on the routed databases | `scripts/ir_shift.tcl` on R18 and R21 (R23, maps in `runs/`) |
+| Static drop in shift and in the stagger slot | 3% shared, 0.5% partition and 2.5% top | partition 0.078% in shift and 0.311% in the stagger slot (R18); top 1.343% in shift and 1.105% in the stagger slot, both on VSS, on a globally placed top with the 12.5 um meshes (R24), after 0.554% and 2.063% on the routed databases with the 25 um meshes (R23) | `scripts/ir_shift.tcl` on R18, R21 (R23, maps in `runs/`) and R24 |
 | Functional static drop, partition | 0.4% of VDD at its own level | 0.450% VDD and 0.430% VSS at the north edge (missed, R22); within the limit on R14, before the M5 straps were centred | R22, R14 sign-off runs |
 | DRC and LVS, partition | clean | DRC deck 3 of 3 passed; LVS traced (no ASAP7 deck) 7 of 7 | R22, R14 |
 | Clock-pin slew, partition | at most 60 ps at TT | passes, and port skew too | R22 sign-off run |
-| Functional IR drop and DRC of the top | see the specification | not yet measured; LVS (traced) passes on the routed top | R23 |
+| Functional IR drop and DRC of the top | see the specification | not yet measured by the sign-off command, whose bump sources are generated (R24); LVS (traced) passes on the routed top | R23, R24 |
 
 Figures that rest on the SRAM macros' typical-only timing views are
 estimates, since the kit's fakeram views have no slow or fast corner.
@@ -89,7 +89,8 @@ centres the M6 straps, not yet routed), the top's setup and hold after
 routing, one slew and its clock port's buffer, its partition abstract from
 an older build and its whole sign-off run, the clock skew over both levels
 and within the shift groups, the top's functional drop map (3.19% on VSS
-with the script's activity, not judged), the scan chain lengths, the size of both levels against the estimate, four mutant
+with the script's activity on the routed top, 1.857% on a placed top with
+the meshes under the bumps changed, not judged), the scan chain lengths, the size of both levels against the estimate, four mutant
 survivors that no top-level input reaches, and the bench's run time. The
 flat timing and skew script has run on the final netlists in func, shift
 and capture at SS only (R23). A post-route ECO stage was tried on the routed
@@ -130,6 +131,6 @@ The following table gives the main targets.
 | `tb/` | self-checking top-level testbench, the four-state check and the netlist scan benches |
 | `constraints/` | SDC for each level and mode, and for the flow |
 | `flow/` | ORFS configurations, floorplan, power-grid, scan, clock and report scripts |
-| `scripts/` | design JSON generator, four-state check, netlist simulations, IR, flat timing, skew and cell shares |
+| `scripts/` | design JSON and bump source generators, four-state check, netlist simulations, IR, flat timing, skew and cell shares |
 | `signoff/` | sign-off configurations, locked limits and open items (`pending`) |
 | `runs/` | run table and run records |
