@@ -5,23 +5,6 @@
 source $::env(PRX_SCRIPTS)/sram_clock.tcl
 source $::env(PRX_SCRIPTS)/clock_balance.tcl
 
-# Clock port buffer
-# A clock port that fans out to several multiplexers gets a buffer of its
-# own beside its pin, ahead of every tree measurement below. R23 found the
-# top's clk port wired straight to the six multiplexers across the spine.
-if { [env_var_exists_and_non_empty CLOCK_PORT_BUFFER] } {
-  lassign $::env(CLOCK_PORT_BUFFER) port_name buffer_cell
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set pin_box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
-  set x [expr { min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax]) }]
-  set y [expr { min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax]) }]
-  insert_buffer -net [[[$block findBTerm $port_name] getNet] getName] -buffer_cell $buffer_cell \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name ${port_name}_port_buffer -net_name ${port_name}_buffered
-  puts "Clock port $port_name buffered by $buffer_cell"
-}
-
 clock_anchor_merge
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
