@@ -1,0 +1,344 @@
+# ============================================================================
+# eco.tcl : timing repair and reroute of a routed level
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set ::start_time [clock seconds]
+file delete -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_eco-failed.odb
+set base_variant [expr { [env_var_exists_and_non_empty ECO_BASE_VARIANT] ? $::env(ECO_BASE_VARIANT) : "base" }]
+set base_dir [file join [file dirname $::env(RESULTS_DIR)] $base_variant]
+foreach name {6_final.odb 6_final.sdc 6_final.spef} {
+  if { ![file exists $base_dir/$name] } {
+    error "ECO input $base_dir/$name is missing"
+  }
+}
+if { ![env_var_exists_and_non_empty RCX_RULES] } {
+  error "ECO needs RCX_RULES to extract the repaired design"
+}
+
+# ============================================================================
+# Procedures
+# ============================================================================
+
+proc eco_figures { } {
+  set figures [dict create]
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    foreach {kind min_max} {setup max hold min} {
+      dict set figures $corner $kind wns [expr { [sta::worst_slack_scene $scene $min_max] * 1e12 }]
+      dict set figures $corner $kind tns [expr { [sta::total_negative_slack_scene_cmd $scene $min_max] * 1e12 }]
+    }
+  }
+  return $figures
+}
+
+proc eco_figure_lines { title figures } {
+  set lines [list $title [format "  %-8s %-6s %10s %12s" corner check wns_ps tns_ps]]
+  dict for {corner kinds} $figures {
+    dict for {kind values} $kinds {
+      lappend lines [format "  %-8s %-6s %10.1f %12.1f" $corner $kind [dict get $values wns] \
+        [dict get $values tns]]
+    }
+  }
+  return $lines
+}
+
+proc eco_violated { figures } {
+  dict for {corner kinds} $figures {
+    dict for {kind values} $kinds {
+      if { [dict get $values wns] < 0 } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Cells by master and location, signal nets by their pins' cells
+proc eco_snapshot { block } {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      lappend pins [list $name [[$iterm getMTerm] getName] [dict get $cells $name]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+proc eco_read_spef { spef_file } {
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $spef_file
+  }
+}
+
+proc eco_drc_count { drc_report } {
+  if { ![file exists $drc_report] } {
+    error "detailed routing wrote no report $drc_report"
+  }
+  set count 0
+  set stream [open $drc_report]
+  foreach line [split [read $stream] "\n"] {
+    if { [string match "violation type:*" [string trim $line]] } {
+      incr count
+    }
+  }
+  close $stream
+  return $count
+}
+
+# Summary with run time and peak memory, in the log and the report
+proc eco_report { verdict } {
+  set stream [open /proc/[pid]/status]
+  regexp {VmHWM:\s+(\d+)} [read $stream] -> peak_kb
+  close $stream
+  lappend ::summary [format "Run time %.1f min, peak memory %.2f GB" \
+    [expr { ([clock seconds] - $::start_time) / 60.0 }] [expr { $peak_kb / 1048576.0 }]] $verdict
+  set stream [open $::env(REPORTS_DIR)/6_eco.rpt w]
+  puts $stream [join $::summary "\n"]
+  close $stream
+  puts [join [lrange $::summary end-1 end] "\n"]
+}
+
+proc eco_fail { message } {
+  eco_report "ECO failed: $message"
+  write_db $::env(RESULTS_DIR)/6_eco-failed.odb
+  error $message
+}
+
+# Router arguments of the flow's detailed route step. The report keeps the
+# stage's name, since the final report counts violations from it.
+proc eco_route_args { } {
+  set args ""
+  append_env_var args dbProcessNode -db_process_node 1
+  append_env_var args OR_SEED -or_seed 1
+  append_env_var args OR_K -or_k 1
+  append_env_var args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  append args " -verbose 1"
+  if { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] } {
+    set args $::env(DETAILED_ROUTE_ARGS)
+  }
+  return [concat [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log] $args]
+}
+
+# An untouched net next to a changed cell can stop the router with DRT-1231
+# (a pin without access point). The named pins' nets lose their wires too,
+# and the router runs again.
+proc eco_detailed_route { block } {
+  for { set attempt 1 } { $attempt <= 3 } { incr attempt } {
+    utl::teeStringBegin
+    set failed [catch { detailed_route {*}[eco_route_args] } message]
+    set log [utl::teeStringEnd]
+    if { !$failed } {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if { [llength $pins] == 0 } {
+      eco_fail "detailed routing failed: $message"
+    }
+    foreach {match pin} $pins {
+      if { [string match PIN/* $pin] } {
+        set net [[$block findBTerm [string range $pin 4 end]] getNet]
+      } else {
+        set net [[$block findITerm $pin] getNet]
+      }
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "ECO: pin $pin without access point, wires of [$net getName] removed"
+    }
+  }
+  eco_fail "detailed routing still finds pins without access point"
+}
+
+# ============================================================================
+# Base design
+# ============================================================================
+
+# load_design reads from this variant's results folder
+load_design ../$base_variant/6_final.odb ../$base_variant/6_final.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+define_process_corner -ext_model_index 0 X
+
+set spef_file $base_dir/6_final.spef
+set rounds [expr { [env_var_exists_and_non_empty ECO_ROUNDS] ? $::env(ECO_ROUNDS) : 2 }]
+set ::summary {}
+
+# ============================================================================
+# Rounds
+# ============================================================================
+
+for { set round 1 } { $round <= $rounds } { incr round } {
+  remove_fillers
+
+  # Repair needs global-route estimates for the nets it changes, and these
+  # must be made before the extracted parasitics are read, else repair_timing
+  # stops with EST-0104 or RSZ-0074. The SPEF then covers every other net.
+  log_cmd estimate_parasitics -global_routing
+  eco_read_spef $spef_file
+  set before [eco_figures]
+  if { $round == 1 } {
+    set base_figures $before
+  }
+  set lines [eco_figure_lines "Round $round before repair ([file tail $spef_file])" $before]
+  puts [join $lines "\n"]
+  lappend ::summary {*}$lines
+
+  lassign [eco_snapshot $block] old_cells old_nets
+
+  # Setup, then hold
+  repair_timing_helper -setup
+  repair_timing_helper -hold
+
+  # Only new and resized cells are legalized
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $old_cells $name] && [lindex [dict get $old_cells $name] 0] == [[$inst getMaster] getName] } {
+      lappend held $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  log_cmd global_route -start_incremental
+  log_cmd detailed_placement
+  foreach {inst status} $held {
+    $inst setPlacementStatus $status
+  }
+  check_placement -verbose
+
+  # Cells changed, and the nets whose pins changed or moved
+  lassign [eco_snapshot $block] new_cells new_nets
+  set counts [dict create inserted 0 removed 0 resized 0 moved 0 nets 0]
+  dict for {name cell} $new_cells {
+    if { ![dict exists $old_cells $name] } {
+      dict incr counts inserted
+    } elseif { [lindex [dict get $old_cells $name] 0] != [lindex $cell 0] } {
+      dict incr counts resized
+    } elseif { [dict get $old_cells $name] != $cell } {
+      dict incr counts moved
+    }
+  }
+  dict for {name cell} $old_cells {
+    if { ![dict exists $new_cells $name] } {
+      dict incr counts removed
+    }
+  }
+  dict for {name pins} $new_nets {
+    if { [dict exists $old_nets $name] && [dict get $old_nets $name] == $pins } {
+      continue
+    }
+    dict incr counts nets
+    set net [$block findNet $name]
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set line [format "Round %d cells inserted %d removed %d resized %d moved %d, nets rerouted %d" $round \
+    {*}[dict values $counts]]
+  puts $line
+  lappend ::summary $line
+  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+  # A round that changed nothing ends the ECO without another detailed route
+  set changed [expr { [tcl::mathop::+ {*}[dict values $counts]] > 0 }]
+  if { $changed } {
+    eco_detailed_route $block
+    if { !$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
+      set iterations 0
+      while { [check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+        repair_antennas
+        eco_detailed_route $block
+        incr iterations
+      }
+    }
+    check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+    set violations [eco_drc_count $::env(REPORTS_DIR)/5_route_drc.rpt]
+    set line "Round $round router violations $violations"
+    puts $line
+    lappend ::summary $line
+    if { $violations > 0 } {
+      eco_fail "detailed routing left $violations violations"
+    }
+    if { ![design_is_routed] } {
+      eco_fail "ECO left unrouted nets"
+    }
+  }
+
+  # Fill and supplies
+  log_cmd filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+
+  if { !$changed } {
+    set after $before
+    break
+  }
+
+  # Extraction
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef_file $::env(OBJECTS_DIR)/6_eco_$round.spef
+  write_spef $spef_file
+  eco_read_spef $spef_file
+  set after [eco_figures]
+  set lines [eco_figure_lines "Round $round after reroute (extracted)" $after]
+  puts [join $lines "\n"]
+  lappend ::summary {*}$lines
+  if { ![eco_violated $after] } {
+    break
+  }
+}
+
+# ============================================================================
+# Verdict and results
+# ============================================================================
+
+# Worse means a miss that grew by more than rounding: a WNS below zero and
+# below the base, or more TNS
+set worse {}
+dict for {corner kinds} $after {
+  dict for {kind values} $kinds {
+    set wns [dict get $values wns]
+    set tns [dict get $values tns]
+    set base_wns [dict get $base_figures $corner $kind wns]
+    set base_tns [dict get $base_figures $corner $kind tns]
+    if { ($wns < 0 && $wns < $base_wns - 0.05) || $tns < $base_tns - 0.05 } {
+      lappend worse [format "%s %s %.1f/%.1f ps against %.1f/%.1f" $corner $kind $wns $tns $base_wns $base_tns]
+    }
+  }
+}
+
+if { [llength $worse] > 0 } {
+  eco_fail "timing worse than the base: [join $worse {; }]"
+}
+eco_report "ECO passed"
+
+# The stock final report and GDS steps take the variant on from here
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+foreach name {6_1_fill.sdc 6_final.sdc} {
+  file copy -force $base_dir/6_final.sdc $::env(RESULTS_DIR)/$name
+  file mtime $::env(RESULTS_DIR)/$name [clock seconds]
+}
