@@ -233,6 +233,38 @@ $(eval $(call flow_level_stages,prx_top,$$(FLOW_TOP_ORFS),$(FLOW_TOP_RESULT),\
   $(FLOW_SCRIPTS)/top_pdn.tcl $(FLOW_SCRIPTS)/top_pins.tcl $(FLOW_SCRIPTS)/top_thru.tcl))
 
 # ============================================================================
+# ECO after routing
+# ============================================================================
+# Timing repair on the routed base, written as the variant eco with its own
+# GDS, netlist, SPEF and final report. The base stages are left as they are.
+# ECO_ROUNDS on the command line overrides the script's number of rounds.
+
+FLOW_PART_ECO = $(FLOW_BUILD)/results/asap7/prx_part/eco
+FLOW_TOP_ECO  = $(FLOW_BUILD)/results/asap7/prx_top/eco
+
+# $(1) level, $(2) ORFS command, $(3) base results folder, $(4) ECO results folder
+define flow_level_eco
+$(FLOW_STAMPS)/$(1)-eco.sha1: flow-always
+	$$(call flow_hash,$(FLOW_SCRIPTS)/eco.tcl)
+
+$(4)/6_final.odb $(4)/6_final.gds &: $(3)/6_final.odb $(FLOW_STAMPS)/$(1)-eco.sha1
+	$(2) FLOW_VARIANT=eco ECO_BASE_VARIANT=base RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco run
+	$(2) FLOW_VARIANT=eco do-6_report do-gds
+
+$(FLOW_BUILD)/$(1)/eco/final_report.txt: $(4)/6_final.odb $(FLOW_STAMPS)/$(1)-final-report.sha1
+	QT_QPA_PLATFORM=offscreen $(2) FLOW_VARIANT=eco PLACE_REPORT_DIR=$(FLOW_BUILD)/$(1)/eco \
+	  RUN_SCRIPT=$(FLOW_SCRIPTS)/final_report.tcl RUN_LOG_NAME_STEM=6_9_final_report run
+
+.PHONY: $(1)-eco $(1)-eco-final-report
+$(1)-eco: $(4)/6_final.odb $(4)/6_final.gds
+$(1)-eco-final-report: $(FLOW_BUILD)/$(1)/eco/final_report.txt
+endef
+
+$(eval $(call flow_level_eco,prx_part,$$(FLOW_PART_ORFS),$(FLOW_PART_RESULT),$(FLOW_PART_ECO)))
+$(eval $(call flow_level_eco,prx_top,$$(FLOW_TOP_ORFS),$(FLOW_TOP_RESULT),$(FLOW_TOP_ECO)))
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 # Per level: GDS, abstract LEF, Liberty per corner, netlist, SPEF and the
