@@ -93,10 +93,11 @@ with the script's activity on the routed top, 1.857% on a placed top with
 the meshes under the bumps changed, not judged), the scan chain lengths, the size of both levels against the estimate, four mutant
 survivors that no top-level input reaches, and the bench's run time. The
 flat timing and skew script has run on the final netlists in func, shift
-and capture at SS only (R23). A post-route ECO stage was tried on the routed
-partition of R14 (793 hold buffers at one SRAM's inputs) and is not part of
-the flow: beside the other runs, its detailed routing was killed for memory
-at 19.8 GB, a fifth into its first round.
+and capture at SS only (R23). The post-route ECO stage is now part of the
+flow, but has not yet run on either level. An earlier trial on the routed
+partition of R14 (793 hold buffers at one SRAM's inputs) was killed for
+memory at 19.8 GB beside the other runs, a fifth into its first detailed
+route.
 
 `signoff` is the project's sign-off command. It is installed on the machine
 and is not part of this repository.
@@ -117,6 +118,7 @@ The following table gives the main targets.
 | `make bench` | `signoff run --only lock,design,bench` on the top |
 | `make prx_part-check`, `make prx_top-check` | each level through global placement, with the floorplan and scan checks |
 | `make prx_part-gds`, `make prx_top-gds` | each level through clock tree, routing, final report and GDS; every stage is kept and redone only when its inputs' content changes |
+| `make prx_part-eco`, `make prx_top-eco` | setup and hold repair on each level's routed database, with the changed nets rerouted and extracted, as the variant `eco` with its own GDS. It fails on router violations or on timing worse than the base. `ECO_ROUNDS` (default 2) bounds the rounds, and `make prx_part-eco-final-report` gives the variant's final report |
 | `make signoff` | both levels to GDS, the whole sign-off run of each with `--record`, the project's own checks and the hand-off views; hours, outside CI (use `make -k`) |
 | `make netlist-sim` | scan shift through all 16 chains with the stagger, and the bench's BIST runs, on the final netlists |
 | `make handoff` | GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDCs of both levels in `build/handoff/` |
