@@ -238,6 +238,9 @@ $(eval $(call flow_level_stages,prx_top,$$(FLOW_TOP_ORFS),$(FLOW_TOP_RESULT),\
 # Timing repair on the routed base, written as the variant eco with its own
 # GDS, netlist, SPEF and final report. The base stages are left as they are.
 # ECO_ROUNDS on the command line overrides the script's number of rounds.
+# Only ORFS's do- targets and run may be given the variant: a file target
+# such as drc finds no stages below 6_1_fill there and rebuilds the level
+# from synthesis over the ECO's results.
 
 FLOW_PART_ECO = $(FLOW_BUILD)/results/asap7/prx_part/eco
 FLOW_TOP_ECO  = $(FLOW_BUILD)/results/asap7/prx_top/eco

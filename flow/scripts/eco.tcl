@@ -55,11 +55,40 @@ proc eco_violated { figures } {
   return 0
 }
 
-# Cells by master and location, signal nets by their pins' cells
+# Masters of one outline and pin shapes, such as the Vt flavours of a cell,
+# share the name of the first seen, so that a Vt swap keeps its wires
+proc eco_footprint { master } {
+  set name [$master getName]
+  if { ![dict exists $::eco_footprints $name] } {
+    set shape [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          lappend shape [list [$mterm getName] [expr { $layer == "NULL" ? "via" : [$layer getName] }] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    if { ![dict exists $::eco_shapes $shape] } {
+      dict set ::eco_shapes $shape $name
+    }
+    dict set ::eco_footprints $name [dict get $::eco_shapes $shape]
+  }
+  return [dict get $::eco_footprints $name]
+}
+set ::eco_footprints [dict create]
+set ::eco_shapes [dict create]
+
+# Cells by master and location, signal nets by their pins' footprints
 proc eco_snapshot { block } {
   set cells [dict create]
+  set places [dict create]
   foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set master [$inst getMaster]
+    set place [list {*}[$inst getLocation] [$inst getOrient]]
+    dict set cells [$inst getName] [list [$master getName] {*}$place]
+    dict set places [$inst getName] [list [eco_footprint $master] {*}$place]
   }
   set nets [dict create]
   foreach net [$block getNets] {
@@ -69,7 +98,7 @@ proc eco_snapshot { block } {
     set pins {}
     foreach iterm [$net getITerms] {
       set name [[$iterm getInst] getName]
-      lappend pins [list $name [[$iterm getMTerm] getName] [dict get $cells $name]]
+      lappend pins [list $name [[$iterm getMTerm] getName] [dict get $places $name]]
     }
     foreach bterm [$net getBTerms] {
       lappend pins [$bterm getName]
@@ -77,6 +106,23 @@ proc eco_snapshot { block } {
     dict set nets [$net getName] [lsort $pins]
   }
   return [list $cells $nets]
+}
+
+# Extraction in a session of its own, since extract_parasitics rewrites the
+# wires it reads and drops their patch shapes, which leaves V1 enclosure
+# errors (V1.M2.EN.2) in the GDS.
+proc eco_extract { round } {
+  set stem $::env(OBJECTS_DIR)/6_eco_$round
+  write_db $stem.odb
+  set stream [open $stem.tcl w]
+  puts $stream "read_db $stem.odb"
+  puts $stream "define_process_corner -ext_model_index 0 X"
+  puts $stream "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $stream "write_spef $stem.spef"
+  close $stream
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit $stem.tcl >@ stdout 2>@ stderr
+  file delete $stem.odb
+  return $stem.spef
 }
 
 proc eco_read_spef { spef_file } {
@@ -182,7 +228,6 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
 }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-define_process_corner -ext_model_index 0 X
 
 set spef_file $base_dir/6_final.spef
 set rounds [expr { [env_var_exists_and_non_empty ECO_ROUNDS] ? $::env(ECO_ROUNDS) : 2 }]
@@ -214,11 +259,12 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   repair_timing_helper -setup
   repair_timing_helper -hold
 
-  # Only new and resized cells are legalized
+  # Only new cells and those resized to another footprint are legalized
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { [dict exists $old_cells $name] && [lindex [dict get $old_cells $name] 0] == [[$inst getMaster] getName] } {
+    if { [dict exists $old_cells $name]
+         && [dict get $::eco_footprints [lindex [dict get $old_cells $name] 0]] == [eco_footprint [$inst getMaster]] } {
       lappend held $inst [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
     }
@@ -299,9 +345,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   }
 
   # Extraction
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef_file $::env(OBJECTS_DIR)/6_eco_$round.spef
-  write_spef $spef_file
+  set spef_file [eco_extract $round]
   eco_read_spef $spef_file
   set after [eco_figures]
   set lines [eco_figure_lines "Round $round after reroute (extracted)" $after]
