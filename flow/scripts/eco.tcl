@@ -5,9 +5,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set ::start_time [clock seconds]
-file delete -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_eco-failed.odb
 set base_variant [expr { [env_var_exists_and_non_empty ECO_BASE_VARIANT] ? $::env(ECO_BASE_VARIANT) : "base" }]
+if { $base_variant == $::env(FLOW_VARIANT) } {
+  error "ECO must write a variant other than its base $base_variant"
+}
 set base_dir [file join [file dirname $::env(RESULTS_DIR)] $base_variant]
+foreach name {6_1_fill.odb 6_1_fill.sdc 6_final.sdc 6_eco-failed.odb} {
+  file delete -force $::env(RESULTS_DIR)/$name
+}
 foreach name {6_final.odb 6_final.sdc 6_final.spef} {
   if { ![file exists $base_dir/$name] } {
     error "ECO input $base_dir/$name is missing"
