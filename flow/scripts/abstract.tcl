@@ -61,5 +61,33 @@ close $stream
 write_timing_model -scene $corner $out_dir/$::env(DESIGN_NAME)_$corner.lib
 
 if { $corner == "slow" } {
-  write_abstract_lef -bloat_occupied_layers $out_dir/$::env(DESIGN_NAME).lef
+  set lef_file $out_dir/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+
+  # Every obstruction covers the whole block. The bloated ones follow the
+  # extent of the wires, so a view written from the tree and one from the
+  # routed block differed at the south edge (0.517 against 0.175 um), and
+  # the top's placement would then carry a view that the routed block's
+  # does not match.
+  set die [[ord::get_db_block] getDieArea]
+  set rect [format "     RECT  %.3f %.3f %.3f %.3f ;" [ord::dbu_to_microns [$die xMin]] \
+    [ord::dbu_to_microns [$die yMin]] [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+  set stream [open $lef_file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set in_obs 0
+  set written {}
+  foreach line $lines {
+    if { [regexp {^\s*OBS\s*$} $line] } {
+      set in_obs 1
+    } elseif { $in_obs && [regexp {^\s*END\s*$} $line] } {
+      set in_obs 0
+    } elseif { $in_obs && [regexp {^\s*RECT\s} $line] } {
+      set line $rect
+    }
+    lappend written $line
+  }
+  set stream [open $lef_file w]
+  puts -nonewline $stream [join $written "\n"]
+  close $stream
 }
