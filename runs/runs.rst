@@ -36,6 +36,8 @@ R21    prx_top    3, 0f60eef    GDS                    -38.2      -0.233      0.
 R22    prx_part   3, a5aae53    sign-off run           -15.4      -0.035      met     n/a       n/a    80,546    ``r22_partition_signoff_r18.rst``
 R23    prx_top    3, 112d582    sign-off checks        -38.2      -0.233      -20.3   n/a       n/a    42,599    ``r23_top_first_signoff_checks.rst``
 R24    prx_top    3, 50c55b9    global placement       n/a        n/a         n/a     n/a       n/a    41,356    ``r24_top_grid_bumps.rst``
+R25    prx_part   3, 192c5a5    GDS                    -5.2       -0.008      +4.3    0         0      76,930    ``r25_partition_rebuilt.rst``
+R26    prx_top    3, d806f45    GRT, stand-in views    +10.3      0           +9.1    0         n/a    n/a       ``r26_top_standin_tree.rst``
 =====  =========  ============  =====================  =========  ==========  ======  ========  =====  ========  ==========================================
 
 R03 and R04 ran on the working sources before the first commit of the
