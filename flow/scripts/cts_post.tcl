@@ -55,8 +55,15 @@ estimate_parasitics -placement
 # after global routing. Their clock taps are chosen on estimated wires,
 # which routing moved by up to 80 ps: in R14 u_cov0's inputs met hold with
 # the margin at the tree and missed it by 19.7 ps at FF once routed.
+#
+# A pin's uncertainty replaces its clock's for both checks, so the pins get
+# the core clock's 30 ps of setup uncertainty as well. With the hold value
+# alone their setup went unmargined, and the flow read -5.2 ps on a BIST
+# write path that sign-off read at -35.2 ps (R27). Shift paths into the
+# SRAMs then take 30 ps instead of 300 ps, against a 10 ns period.
 set sram_clock_pins [get_pins -quiet *u_macro/clk]
 if { [llength $sram_clock_pins] > 0 } {
+  set_clock_uncertainty -setup 30 $sram_clock_pins
   set_clock_uncertainty -hold 40 $sram_clock_pins
 }
 
