@@ -38,6 +38,8 @@ R23    prx_top    3, 112d582    sign-off checks        -38.2      -0.233      -2
 R24    prx_top    3, 50c55b9    global placement       n/a        n/a         n/a     n/a       n/a    41,356    ``r24_top_grid_bumps.rst``
 R25    prx_part   3, 192c5a5    GDS                    -5.2       -0.008      +4.3    0         0      76,930    ``r25_partition_rebuilt.rst``
 R26    prx_top    3, d806f45    GRT, stand-in views    +10.3      0           +9.1    0         n/a    n/a       ``r26_top_standin_tree.rst``
+R27    prx_part   3, 08e03f9    sign-off run           -35.2      -0.234      +4.3    0         0      76,930    ``r27_partition_signoff_r25.rst``
+R29    prx_part   3, 31be81e    global routing         +10.0      0           +10.0   0         n/a    n/a       ``r29_partition_sram_setup.rst``
 =====  =========  ============  =====================  =========  ==========  ======  ========  =====  ========  ==========================================
 
 R03 and R04 ran on the working sources before the first commit of the
