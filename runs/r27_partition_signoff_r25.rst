@@ -10,7 +10,13 @@ same 19,528 violations after the router's first round and 0 after its
 eighth, the same final report (setup -5.2 ps at SS, hold +4.3 ps at FF,
 76,930 cells) and the same views (mean insertion 361.4 ps at SS, 210.2 ps
 at FF). On this machine the tree took 11 min, global routing 11 min and
-detailed routing 50 min at a peak of 28.9 GB.
+detailed routing 50 min at a peak of 28.9 GB. A top run started while the
+partition was in global routing asked for the partition's views from the
+routed database and ran the partition's global routing a second time into
+the same folder; it wrote a database identical to the first (the same
+SHA-1, 44f8af22), but both runs wrote into one log, whose second copy of
+the hold repair ``scripts/cell_share.py`` then counted twice. The log was
+cut back to the first run's, after which the script passes (R28).
 
 The whole sign-off run (``make signoff-part``, that is ``signoff run
 signoff/prx_part.toml -j 4 --record``) took 75 min beside the top's tree

@@ -24,13 +24,13 @@ The tree itself is unchanged (51 trim buffers, registers at 421.6 to
 session each with the same SDC, the SRAM pins given 30 ps for setup and
 40 ps for hold, on global-route parasitics:
 
-=============================  ==========================  ==================
-Item at SS after global route  R27 (old hook)              R29 (new hook)
-=============================  ==========================  ==================
-Worst setup slack              -14.4 ps, u_cov1 wd_in[112] +10.0 ps
-Total negative slack           -23.7 ps                    0
-Worst hold slack               +10.0 ps                    +10.0 ps
-=============================  ==========================  ==================
+=============================  ============================  ==================
+Item at SS after global route  R27 (old hook)                R29 (new hook)
+=============================  ============================  ==================
+Worst setup slack              -14.4 ps, u_cov1 wd_in[112]   +10.0 ps
+Total negative slack           -23.7 ps                      0
+Worst hold slack               +10.0 ps                      +10.0 ps
+=============================  ============================  ==================
 
 In R27 the address inputs of the three grid banks were short at global
 routing too (-0.8 to -5.8 ps). R29's five worst endpoints are registers of the interpolator and

@@ -39,6 +39,7 @@ R24    prx_top    3, 50c55b9    global placement       n/a        n/a         n/
 R25    prx_part   3, 192c5a5    GDS                    -5.2       -0.008      +4.3    0         0      76,930    ``r25_partition_rebuilt.rst``
 R26    prx_top    3, d806f45    GRT, stand-in views    +10.3      0           +9.1    0         n/a    n/a       ``r26_top_standin_tree.rst``
 R27    prx_part   3, 08e03f9    sign-off run           -35.2      -0.234      +4.3    0         0      76,930    ``r27_partition_signoff_r25.rst``
+R28    prx_top    3, 08e03f9    sign-off run           -27.4      -0.313      -1.4    0         0      42,953    ``r28_top_signoff.rst``
 R29    prx_part   3, 31be81e    global routing         +10.0      0           +10.0   0         n/a    n/a       ``r29_partition_sram_setup.rst``
 =====  =========  ============  =====================  =========  ==========  ======  ========  =====  ========  ==========================================
 

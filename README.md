@@ -8,7 +8,7 @@ and equalizes every resource element. Failed LBT subbands are erased. The
 block takes one element per cycle and emits one, at 1.06 GHz in ASAP7, as a
 top level and four copies of one hardened partition, with 27 SRAM macros.
 
-![Top level after detailed routing (run R21)](runs/prx_top_route.png)
+![Top level after detailed routing (run R28)](runs/prx_top_route.png)
 
 The picture shows the top after detailed routing: the four partitions as
 placed macros around the north-south spine, the spine's SRAM column at its
@@ -17,50 +17,54 @@ wires to the west and east edges.
 
 ## Targets and results
 
-The design is not signed off. Both levels are now routed with no router
-violations and streamed to GDS. The partition (R18) carries a buffer on
-every scan output and a hold margin at its SRAM inputs; its whole sign-off
-run (R22) meets hold in every mode and corner and passes DRC, LVS
-(traced), equivalence, gate-level simulation, bench, coverage and mutants,
-and misses setup by 3.6 ps (func) and 15.4 ps (mbist) at SS and the static
-drop by 0.05 points at its north edge. The top (R21) routed once its east
-channel was kept for wires and the nets behind its clock gates went on the
-default rule; the flow's report gives setup -38.2 ps at SS on a few solver
-read paths from the partitions and hold at 0.0 ps at FF. The sign-off command's
-checks other than the long-running ones ran on the routed top (R23): they
-pass placement, grid, routing, LVS (traced), crossings and structure, and
-fail on setup, on hold at a few ingress inputs and the forwarded shift
-clock, on one slew, the clock port's buffer and the clock slew at four
-egress registers, and on the partition abstract, which the top's placement
-took from R14. The top's whole sign-off run is still to come. The
-following table gives the targets of the statement of work against what
-has been measured so far. Each figure names
-its run record in `runs/` or the command, and the commit it was made from.
+The design is not signed off. Both levels were built again from synthesis
+on commit 08e03f9, routed with no router violations and streamed to GDS
+(R27, R28), and the sign-off command ran whole on each. The partition's
+run (R27) passes 24 checks, among them DRC, LVS (traced), equivalence,
+gate-level simulation, bench, coverage, mutants, clocks and slew, and
+misses setup at SS by 35.2 ps in mbist on the SRAM write data, the static
+drop by 0.04 points at its north edge, and the RTL comparison on 780
+registers. The flow had timed the SRAM inputs without the clock's setup
+uncertainty; with that fixed, the partition meets +10.0 ps at global
+routing (R29), and is not yet routed again. The top's run (R28) passes 20 checks, among them DRC,
+LVS (traced), crossings, power, bench, coverage, mutants and every item of
+clocks, slew and macros. It misses setup by 27.4 ps at SS on the solver's
+read of the partitions, hold by up to 7.8 ps on scan inputs in shift and
+capture, the static drop (2.67% against the top's 2.0%), the test-mode
+gate-level run on the final netlist, and the level check, which needs the
+partition to pass. Its equivalence and RTL checks also flag the
+partitions' scan inputs, which the top's chains drive once stitched and
+which the command's configuration cannot name; that item is listed as a
+limit of the command, with the partition's own equivalence run and the
+scan shift simulation standing in.
+The following table gives the targets of the statement of work against
+what has been measured. Each figure names its run record in `runs/` or
+the command, and the commit it was made from.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Four-sector slot | at most 137,500 cycles | 137,088 cycles | bench `workload`, commit ddb4978 |
-| Ingress-to-egress latency, weights ready | at most 20 cycles | 17 cycles | bench `workload`, commit ddb4978 |
-| Function against the reference model | every result | 12 of 12 runs pass, 0 mismatches | `make bench`, commit 4706ca4 (17 of 17 items) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (top); the partition's rates pass with 4 survivors listed | `make ci` on a clean checkout of 4706ca4; R14 sign-off run |
-| Coverage | 90% lines and branches | 99.1% lines, 97.7% branches (top); partition passed with all twelve tests | `make ci` on 4706ca4; `signoff run --only coverage` on the partition, commit 2ba9a83 content |
-| Core clock 943 ps, partition, routed | met at SS, hold met at FF | setup -3.6 ps (func) and -15.4 ps (mbist) at SS on 9 endpoints (missed); hold met in every mode and corner; 0 router violations | R22 sign-off run on the routed partition of R18 (configuration and RTL of commit a5aae53) |
-| Core clock 943 ps, top | met | -38.2 ps at SS after routing (TNS -0.23 ns), worst from u_part2's solver read port into u_solver (missed); hold 0.0 ps at FF; +10.5 ps after the tree | R21, flow report with the extracted parasitics of each corner |
-| Clock balance across the levels | skew under 100 ps | 156.0 ps over both levels at SS in func, flat with extracted parasitics (missed), most of it inside the partitions; their mean insertion was within 5.3 ps of the core tree's at the tree | `scripts/flat_checks.py` on R21 and R18 (R23); R21 |
+| Four-sector slot | at most 137,500 cycles | 137,088 cycles | bench `workload`, commit ddb4978; sign-off runs R27 and R28 |
+| Ingress-to-egress latency, weights ready | at most 20 cycles | 17 cycles | bench `workload`, commit ddb4978; sign-off runs R27 and R28 |
+| Function against the reference model | every result | 12 of 12 runs pass, 0 mismatches; gate-level runs pass on both netlists of the partition (24 of 24) and the top's synthesized netlist, and the top's final netlist fails the test-mode run (23 of 24) | `make bench`, commit 4706ca4 (17 of 17 items); R27 and R28 sign-off runs |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (top); the partition's rates pass with the 4 survivors listed in `signoff/pending` | `make ci` on a clean checkout of 4706ca4; R27 and R28 sign-off runs |
+| Coverage | 90% lines and branches | 99.1% lines, 97.7% branches (top); both levels pass | `make ci` on 4706ca4; R27 and R28 sign-off runs |
+| Core clock 943 ps, partition, routed | met at SS, hold met at FF | setup -35.2 ps in mbist at SS on 22 SRAM write-data endpoints (missed), func met; hold +4.3 ps, met in every mode and corner; +10.0 ps at global routing with the SRAM setup uncertainty (R29) | R27 sign-off run; R29 |
+| Core clock 943 ps, top | met | setup -27.4 ps at SS on 24 endpoints of the solver's read of the partitions (missed); hold -0.7 ps at FF on one ingress input, and -7.8 ps at SS in shift and capture on 7 scan inputs behind a clock gate (missed) | R28 sign-off run |
+| Clock balance across the levels | skew under 100 ps | 146.8 ps at SS and 110.3 ps at FF in func over both levels, flat with the sign-off runs' parasitics (missed); a partition's own registers spread over 89.2 ps at SS | `scripts/flat_checks.py` on R28 and R27 |
+| Flat timing over both levels | met | setup -12.5 ps at SS in func and -30.0 ps in mbist, hold -7.8 ps at SS and -1.4 ps at FF in shift and capture (missed) | `scripts/flat_checks.py` on R28 and R27 |
 | Utilization | 53% | 52.8% (partition); the top's spine is sized by routing | R07, R09 |
 | Channels | at most 12 um | 10.58 um west and east, 10.80 um beside the spine | R09 |
-| SLVT share | at most 35% of cells | 22.24% (partition, routed), 8.3% (top, routed) | `scripts/cell_share.py` on R18; R21 flow report |
-| Hold buffers | under 10% of cell area | 5.22% at the partition, 7.63% at the top after global routing | `scripts/cell_share.py` on R18 and on R21's global route |
-| Skew, shift groups 0 to 3 | under 80 ps | 113.8 to 114.2 ps in shift at SS, flat with extracted parasitics (missed), the partition's own spread | `scripts/flat_checks.py` on R21 and R18 (R23) |
-| Slew | Liberty and SDC limits | none over at the partition (R22, R14); 45 pins up to 28 ps over 320 ps in R10 | R22 and R14 sign-off runs, R13 |
-| Skew, group 4 | under 80 ps | 62.4 ps in shift at SS over both of the top's trees, flat with extracted parasitics; FF not yet run | `scripts/flat_checks.py` on R21 (R23) |
-| Scan shift and memory BIST on netlists | pass on the final netlists | all 16 chains of 1,959 with the stagger, the BIST run and the BIST run with a stuck SRAM bit pass on the final netlists of both levels | `scripts/netlist_sim.py all` on R21 and R18 (R23) |
+| SLVT share | at most 35% of cells | 21.68% (partition), 8.29% (top), after routing | `scripts/cell_share.py` on R27 and R28 |
+| Hold buffers | under 10% of cell area | 4.19% at the partition, 7.90% at the top, after routing | `scripts/cell_share.py` on R27 and R28 |
+| Skew, shift groups 0 to 3 | under 80 ps | 89.2 ps at SS (missed) and 58.4 ps at FF in shift, flat, the partition's own spread (114 ps in R23) | `scripts/flat_checks.py` on R28 and R27 |
+| Skew, group 4 | under 80 ps | 68.2 ps at SS and 53.7 ps at FF in shift over both of the top's trees, flat | `scripts/flat_checks.py` on R28 and R27 |
+| Slew, clock-pin slew and port skew | Liberty and SDC limits, 60 ps at TT | pass at both levels | R27 and R28 sign-off runs |
+| Scan shift and memory BIST on netlists | pass on the final netlists | all 16 chains of 1,959 with the stagger, the BIST run and the BIST run with a stuck SRAM bit pass | `scripts/netlist_sim.py all` on R28 and R27 |
 | Size | about 128,000 instances | about 238,000 cells after synthesis | R02 |
-| Static drop in shift and in the stagger slot | 3% shared, 0.5% partition and 2.5% top | partition 0.078% in shift and 0.311% in the stagger slot (R18); top 1.343% in shift and 1.105% in the stagger slot, both on VSS, on a globally placed top with the 12.5 um meshes (R24), after 0.554% and 2.063% on the routed databases with the 25 um meshes (R23) | `scripts/ir_shift.tcl` on R18, R21 (R23, maps in `runs/`) and R24 |
-| Functional static drop, partition | 0.4% of VDD at its own level | 0.450% VDD and 0.430% VSS at the north edge (missed, R22); within the limit on R14, before the M5 straps were centred | R22, R14 sign-off runs |
-| DRC and LVS, partition | clean | DRC deck 3 of 3 passed; LVS traced (no ASAP7 deck) 7 of 7 | R22, R14 |
-| Clock-pin slew, partition | at most 60 ps at TT | passes, and port skew too | R22 sign-off run |
-| Functional IR drop and DRC of the top | see the specification | not yet measured by the sign-off command, whose bump sources are generated (R24); LVS (traced) passes on the routed top | R23, R24 |
+| Static drop in shift and in the stagger slot | 3% shared, 0.5% partition and 2.5% top | partition 0.080% in shift and 0.322% in the stagger slot; top 0.351% in shift and 0.814% in the stagger slot, both on VDD | `scripts/ir_shift.tcl` on R27 and R28 |
+| Functional static drop, partition | 0.4% of VDD at its own level | 0.437% VDD and 0.418% VSS beside a grid bank at the north edge (missed) | R27 sign-off run |
+| Functional static drop, top | 2.0% of VDD at its own level | 2.673% VDD and 2.606% VSS at the centre of u_part1 (missed), with the generated bump sources; the project's map reads 1.873% with its own activity | R28 sign-off run; `scripts/ir_func_map.tcl` on R28 |
+| DRC and LVS | clean | partition: DRC deck 3 of 3, LVS traced (no ASAP7 deck) 7 of 7; top: DRC deck 3 of 3 (344 of 1,716 windows), LVS traced 7 of 7 | R27 and R28 sign-off runs |
 
 Figures that rest on the SRAM macros' typical-only timing views are
 estimates, since the kit's fakeram views have no slow or fast corner.
@@ -79,25 +83,33 @@ the whole RTL at full size, the self-checking testbench with its twelve runs,
 constraints for both levels in all four modes, the flow at both levels on a
 scripted floorplan, scan insertion and stitching, clock trees with SRAM
 taps, a trim of early branches and the partitions balanced at the top,
-both levels routed with their GDS, the partition's whole sign-off run, the
-scan shift and memory BIST simulations on netlists, and CI with mutants and
-coverage.
+both levels routed with their GDS, a whole sign-off run of each level
+(R27, R28), the scan shift and memory BIST simulations on the final
+netlists, and CI with mutants and coverage.
 
-Open, each with its figure in `signoff/pending`: the partition's setup at
-SS in func and mbist and its static drop at the north edge (the flow now
-centres the M6 straps, not yet routed), the top's setup and hold after
-routing, one slew and its clock port's buffer, its partition abstract from
-an older build and its whole sign-off run, the clock skew over both levels
-and within the shift groups, the top's functional drop map (3.19% on VSS
-with the script's activity on the routed top, 1.857% on a placed top with
-the meshes under the bumps changed, not judged), the scan chain lengths, the size of both levels against the estimate, four mutant
-survivors that no top-level input reaches, and the bench's run time. The
-flat timing and skew script has run on the final netlists in func, shift
-and capture at SS only (R23). The post-route ECO stage is now part of the
-flow, but has not yet run on either level. An earlier trial on the routed
-partition of R14 (793 hold buffers at one SRAM's inputs) was killed for
-memory at 19.8 GB beside the other runs, a fifth into its first detailed
-route.
+Open, each with its figure in `signoff/pending`: the partition's mbist
+setup at the SRAM write data (the flow's fix reads +10.0 ps at global
+routing and is not yet routed), its static drop beside a grid bank at the
+north edge and its RTL comparison; the top's setup on the solver's read of
+the partitions, its hold on a few scan inputs behind clock gates, its
+static drop at the centre of the south-west partition, its test-mode
+gate-level run on the final netlist and its level check; the clock skew
+over both levels and within the shift groups at SS, and the flat timing;
+the scan chain lengths, the size of both levels against the estimate,
+four mutant survivors that no top-level input reaches, and the bench's run
+time.
+
+The equivalence and RTL checks of the top flag the partitions' scan_in
+pins, which the top's chain segments drive once stitched. The sign-off
+configuration can name only the top's own ports as inserted, so this item
+stands in `signoff/pending` as a limit of the command; the partition's own
+equivalence run, with its scan inputs named, and the scan shift
+simulation through every chain stand in for it.
+
+The post-route ECO stage (`make prx_part-eco`, `make prx_top-eco`) ran
+once on the routed top (R28): its first round planned 18 Vt swaps and 196
+hold buffers, and its detailed route was stopped for memory beside the
+sign-off run, so no ECO database exists yet.
 
 `signoff` is the project's sign-off command. It is installed on the machine
 and is not part of this repository.
