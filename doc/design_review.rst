@@ -35,16 +35,16 @@ R8     high      A core reset with an AHB table write in flight leaves the      
                  request raised, so the failed write is done later and ends the   state; ERROR only after the acknowledge falls.
                  next access early.
 R9     medium    Group 4 spans the ``clk`` and ``hclk`` trees; unbalanced, its    The ``hclk`` tree is balanced to the ``clk`` tree behind its      project skew script in shift
-                 skew exceeds 80 ps and lands on shift hold.                      multiplexer.                                                      mode; tree means met within 1 ps
-                                                                                                                                                    at CTS (run R15)
-R10    high      At 1.4 W/mm2 with checkerboard bumps the bump-to-partition       Shares of 0.4% (partition) and 2.0% (top) at 1.0 times power;     sign-off ir at the partition:
-                 drop is about 2.0%, over the planned 1.7% top share.             M8 and M9 straps sized under the bump lands.                      0.450% and 0.430% against 0.4%
-                                                                                                                                                    (R22); the top not yet run
+                 skew exceeds 80 ps and lands on shift hold.                      multiplexer.                                                      mode: group 4 at 68.2 ps at SS and
+                                                                                                                                                    53.7 ps at FF, flat (R28)
+R10    high      At 1.4 W/mm2 with checkerboard bumps the bump-to-partition       Shares of 0.4% (partition) and 2.0% (top) at 1.0 times power;     sign-off ir: partition 0.437%
+                 drop is about 2.0%, over the planned 1.7% top share.             M8 and M9 straps sized under the bump lands.                      against 0.4% (R27), top 2.673%
+                                                                                                                                                    against 2.0% (R28)
 R11    medium    Six one-edge macros need 392 um of pin edge; two edges of a      Macros on three edges or in pairs facing a shared logic strip,    partition placement, runs R05
                  150 um partition give 283 um.                                    no rotation.                                                      and R07, pictures in ``runs/``
 R12    high      About 1,200 SRAM inputs per partition need 55 ps of hold, so     SRAM clock pins driven from an early tap of the register tree.    hold met at every SRAM input in
-                 hold buffers reach 11.6 to 13.5% of cell area.                                                                                     every mode and corner (R22); hold
-                                                                                                                                                    buffers 5.22% of area (R18)
+                 hold buffers reach 11.6 to 13.5% of cell area.                                                                                     every mode and corner (R27); hold
+                                                                                                                                                    buffers 4.19% of area (R27)
 S1     high      After one slot, DATA(3) needs PILOT(4) of a later slot that may  With one sector-slot outstanding, a DATA period drains: it is     bench ``drain``
                  never come, so the last sector's data stays upstream.            equalized with its own weights and the stream restarts with two
                                                                                   PILOT periods.
