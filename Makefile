@@ -61,7 +61,9 @@ signoff: signoff-part signoff-top checks handoff
 signoff-part: vectors $(FLOW_PART_RESULT)/6_final.gds prx_part-final-report
 	signoff run signoff/prx_part.toml -j $(JOBS) --record --out build/signoff/prx_part
 
-signoff-top: vectors signoff-part bump-check $(FLOW_TOP_RESULT)/6_final.gds prx_top-final-report
+# The top is signed off on its ECO variant, whose rounds close the timing
+# that extraction moves after routing (R30)
+signoff-top: vectors signoff-part bump-check $(FLOW_TOP_ECO)/6_final.gds prx_top-eco-final-report
 	signoff run signoff/prx_top.toml -j $(JOBS) --record --out build/signoff/prx_top
 
 checks: netlist-sim ir flat-checks bump-check

@@ -7,8 +7,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/prx_top/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/prx_top/base/6_final.odb"
-gds   = "build/flow/results/asap7/prx_top/base/6_final.gds"
+odb   = "build/flow/results/asap7/prx_top/eco/6_final.odb"
+gds   = "build/flow/results/asap7/prx_top/eco/6_final.gds"
 
 # Modes
 [[mode]]

@@ -36,7 +36,9 @@ partition to pass. Its equivalence and RTL checks also flag the
 partitions' scan inputs, which the top's chains drive once stitched and
 which the command's configuration cannot name; that item is listed as a
 limit of the command, with the partition's own equivalence run and the
-scan shift simulation standing in.
+scan shift simulation standing in. The ECO stage then closed the top's
+setup and hold on the routed database, and the command's timing checks
+pass on the ECO variant in every mode and corner (R30).
 The following table gives the targets of the statement of work against
 what has been measured. Each figure names its run record in `runs/` or
 the command, and the commit it was made from.
@@ -49,9 +51,9 @@ the command, and the commit it was made from.
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (top); the partition's rates pass with the 4 survivors listed in `signoff/pending` | `make ci` on a clean checkout of 4706ca4; R27 and R28 sign-off runs |
 | Coverage | 90% lines and branches | 99.1% lines, 97.7% branches (top); both levels pass | `make ci` on 4706ca4; R27 and R28 sign-off runs |
 | Core clock 943 ps, partition, routed | met at SS, hold met at FF | setup -35.2 ps in mbist at SS on 22 SRAM write-data endpoints (missed), func met; hold +4.3 ps, met in every mode and corner; +10.0 ps at global routing with the SRAM setup uncertainty (R29) | R27 sign-off run; R29 |
-| Core clock 943 ps, top | met | setup -27.4 ps at SS on 24 endpoints of the solver's read of the partitions (missed); hold -0.7 ps at FF on one ingress input, and -7.8 ps at SS in shift and capture on 7 scan inputs behind a clock gate (missed) | R28 sign-off run |
+| Core clock 943 ps, top | met | met in every mode at SS and FF on the ECO variant (flow report +6.8 ps setup at SS, +3.6 ps hold at FF); the routed base missed setup by 27.4 ps on the solver's read of the partitions and hold by up to 7.8 ps on scan inputs | `signoff run --only` timing checks on R30; R28 sign-off run |
 | Clock balance across the levels | skew under 100 ps | 146.8 ps at SS and 110.3 ps at FF in func over both levels, flat with the sign-off runs' parasitics (missed); a partition's own registers spread over 89.2 ps at SS | `scripts/flat_checks.py` on R28 and R27 |
-| Flat timing over both levels | met | setup -12.5 ps at SS in func and -30.0 ps in mbist, hold -7.8 ps at SS and -1.4 ps at FF in shift and capture (missed) | `scripts/flat_checks.py` on R28 and R27 |
+| Flat timing over both levels | met | on the ECO variant, setup -8.6 ps at SS in func (missed), hold met in func and shift at SS and FF; on the base, setup -12.5 ps in func and -30.0 ps in mbist, hold -7.8 ps in shift and capture | `scripts/flat_checks.py` on R30, and on R28 and R27 |
 | Utilization | 53% | 52.8% (partition); the top's spine is sized by routing | R07, R09 |
 | Channels | at most 12 um | 10.58 um west and east, 10.80 um beside the spine | R09 |
 | SLVT share | at most 35% of cells | 21.68% (partition), 8.29% (top), after routing | `scripts/cell_share.py` on R27 and R28 |
@@ -90,11 +92,10 @@ netlists, and CI with mutants and coverage.
 Open, each with its figure in `signoff/pending`: the partition's mbist
 setup at the SRAM write data (the flow's fix reads +10.0 ps at global
 routing and is not yet routed), its static drop beside a grid bank at the
-north edge and its RTL comparison; the top's setup on the solver's read of
-the partitions, its hold on a few scan inputs behind clock gates, its
-static drop at the centre of the south-west partition, its test-mode
-gate-level run on the final netlist and its level check; the clock skew
-over both levels and within the shift groups at SS, and the flat timing;
+north edge and its RTL comparison; the top's static drop at the centre of
+the south-west partition, its test-mode gate-level run on the final
+netlist, its RTL comparison and its level check; the clock skew over both
+levels and within the shift groups at SS, and the flat timing;
 the scan chain lengths, the size of both levels against the estimate,
 four mutant survivors that no top-level input reaches, and the bench's run
 time.
@@ -107,9 +108,11 @@ equivalence run, with its scan inputs named, and the scan shift
 simulation through every chain stand in for it.
 
 The post-route ECO stage (`make prx_part-eco`, `make prx_top-eco`) ran
-once on the routed top (R28): its first round planned 18 Vt swaps and 196
-hold buffers, and its detailed route was stopped for memory beside the
-sign-off run, so no ECO database exists yet.
+on the routed top (R30): two rounds of Vt swaps and hold buffers (203
+cells) closed setup and hold, and the sign-off command's timing, slew and
+clock checks pass on the ECO variant, which `make signoff-top` and the
+top's configuration now name. Its other checks have not yet run on the
+variant. The partition's ECO has not run.
 
 `signoff` is the project's sign-off command. It is installed on the machine
 and is not part of this repository.
