@@ -138,14 +138,14 @@ Script                                       Result
 ECO trial
 ---------
 
-The ECO stage (``flow/scripts/eco.tcl``) ran for the first time on a real
-level, on R28 with 6 threads, called as ``make prx_top-eco`` calls it.
+The ECO stage (``flow/scripts/eco.tcl``) was first tried on R28 with 6
+threads, beside the sign-off run, called as ``make prx_top-eco`` calls it.
 Its first round read the flow's SPEF (setup -27.4 ps, hold -7.8 ps at SS),
-planned 18 Vt swaps for setup and 196 hold buffers, moved no other cell
-and destroyed the wires of 392 nets. Its detailed route took 15 min for
-the first pass (914 violations, 23.6 GB) and was stopped in the second
-pass, since with the sign-off run beside it less than 5 GB were left. The
-ECO is to run again on a machine with nothing else running.
+planned the same 18 Vt swaps and 196 new cells as the first round of R30,
+moved no other cell and destroyed the wires of 392 nets. Its detailed route
+took 15 min for the first pass (914 violations, 23.6 GB) and was stopped in
+the second pass, since with the sign-off run beside it less than 5 GB were
+left. It ran again on its own afterwards and closed the top's timing (R30).
 
 IR maps
 -------
