@@ -273,11 +273,12 @@ $(eval $(call flow_level_eco,prx_top,$$(FLOW_TOP_ORFS),$(FLOW_TOP_RESULT),$(FLOW
 # Per level: GDS, abstract LEF, Liberty per corner, netlist, SPEF and the
 # mode SDCs, copied into build/handoff
 
-FLOW_TOP_VIEWS = $(FLOW_TOP_RESULT)/prx_top.lef $(FLOW_TOP_RESULT)/prx_top_slow.lib \
-                 $(FLOW_TOP_RESULT)/prx_top_fast.lib
+# The top hands off its ECO variant, the database that is signed off
+FLOW_TOP_VIEWS = $(FLOW_TOP_ECO)/prx_top.lef $(FLOW_TOP_ECO)/prx_top_slow.lib \
+                 $(FLOW_TOP_ECO)/prx_top_fast.lib
 
-$(FLOW_TOP_VIEWS) &: $(FLOW_TOP_RESULT)/6_final.odb $(FLOW_STAMPS)/abstract.sha1
-	$(call flow_abstract,$(FLOW_TOP_ORFS),6_final)
+$(FLOW_TOP_VIEWS) &: $(FLOW_TOP_ECO)/6_final.odb $(FLOW_STAMPS)/abstract.sha1
+	$(call flow_abstract,$(FLOW_TOP_ORFS) FLOW_VARIANT=eco,6_final)
 
 define flow_handoff
 	mkdir -p $(FLOW_ROOT)/build/handoff/$(1)
@@ -288,9 +289,9 @@ define flow_handoff
 endef
 
 .PHONY: handoff
-handoff: $(FLOW_PART_RESULT)/6_final.gds $(FLOW_PART_ABSTRACT) $(FLOW_TOP_RESULT)/6_final.gds $(FLOW_TOP_VIEWS)
+handoff: $(FLOW_PART_RESULT)/6_final.gds $(FLOW_PART_ABSTRACT) $(FLOW_TOP_ECO)/6_final.gds $(FLOW_TOP_VIEWS)
 	$(call flow_handoff,prx_part,$(FLOW_PART_RESULT))
-	$(call flow_handoff,prx_top,$(FLOW_TOP_RESULT))
+	$(call flow_handoff,prx_top,$(FLOW_TOP_ECO))
 
 # ============================================================================
 # CI: the partition through global placement, with its checks

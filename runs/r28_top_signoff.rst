@@ -26,7 +26,8 @@ The tree
 
 The three SRAM clocks landed within 10 ps of their early target. The rule
 that sizes up the drivers of gated clock nets found none over its 75 ps:
-on the tree's estimated wires the worst gated net at SS was 44.1 ps
+a probe session on the tree's database (a short script outside the
+repository) read the worst gated net at SS on estimated wires at 44.1 ps
 (``clknet_0_u_egress.out_clk``) and the egress tag entry that reached
 62.55 ps at TT in R23 read 37.2 ps, so the estimate is no guide to the
 routed slew of these nets, which route on the default rule.

@@ -22,7 +22,9 @@ The repair after the tree now starts from the SRAM inputs:
 The tree itself is unchanged (51 trim buffers, registers at 421.6 to
 468.7 ps, 5,715 hold buffers). Both global routes were timed in one
 session each with the same SDC, the SRAM pins given 30 ps for setup and
-40 ps for hold, on global-route parasitics:
+40 ps for hold, on global-route parasitics. That session was a short
+OpenSTA script run through the flow's ``run`` target and is not part of
+the repository, so these figures are not repeated by ``make``:
 
 =============================  ============================  ==================
 Item at SS after global route  R27 (old hook)                R29 (new hook)

@@ -111,8 +111,10 @@ The post-route ECO stage (`make prx_part-eco`, `make prx_top-eco`) ran
 on the routed top (R30): two rounds of Vt swaps and hold buffers (203
 cells) closed setup and hold, and the sign-off command's timing, slew and
 clock checks pass on the ECO variant, which `make signoff-top` and the
-top's configuration now name. Its other checks have not yet run on the
-variant. The partition's ECO has not run.
+top's configuration now name, and `make handoff` takes its views (not yet run). Its other
+checks have not yet run on the variant, and `make checks` (netlist
+simulations, IR scripts, bump check) still reads the base top; only the
+flat timing has run on the variant. The partition's ECO has not run.
 
 `signoff` is the project's sign-off command. It is installed on the machine
 and is not part of this repository.
