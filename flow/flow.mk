@@ -41,9 +41,11 @@ FLOW_PART_ORFS   = $(FLOW_ORFS) DESIGN_CONFIG=$(FLOW_DIR)/prx_part/config.mk
 FLOW_TOP_ORFS    = $(FLOW_ORFS) DESIGN_CONFIG=$(FLOW_DIR)/prx_top/config.mk \
                    PRE_RESIZE_TCL=$(FLOW_SCRIPTS)/prx_top_release.tcl \
                    PRE_GLOBAL_ROUTE_TCL=$(FLOW_SCRIPTS)/prx_top_grt.tcl \
-                   FORWARDED_CLOCK_PORT=scan_clk_out
+                   FORWARDED_CLOCK_PORT=scan_clk_out PART_VIEWS=$(FLOW_PART_ABSTRACT_DIR)
 FLOW_PART_RESULT = $(FLOW_BUILD)/results/asap7/prx_part/base
 FLOW_TOP_RESULT  = $(FLOW_BUILD)/results/asap7/prx_top/base
+FLOW_PART_ECO    = $(FLOW_BUILD)/results/asap7/prx_part/eco
+FLOW_TOP_ECO     = $(FLOW_BUILD)/results/asap7/prx_top/eco
 
 FLOW_LIB_SOURCES  = $(wildcard $(FLOW_ROOT)/rtl/lib/*.sv)
 FLOW_PART_SOURCES = $(FLOW_LIB_SOURCES) $(wildcard $(FLOW_PART_RTL)/*.sv)
@@ -193,13 +195,16 @@ $(eval $(call flow_level_stages,prx_part,$$(FLOW_PART_ORFS),$(FLOW_PART_RESULT),
   $(FLOW_SCRIPTS)/part_outline.tcl,$(FLOW_SCRIPTS)/part_macros.tcl,\
   $(FLOW_SCRIPTS)/part_pdn.tcl $(FLOW_SCRIPTS)/part_pins.tcl))
 
-# Abstract for the top, from the routed partition; an earlier stage may
-# stand in while the top's placement is judged
-FLOW_PART_ABSTRACT_SOURCE ?= 6_final
-FLOW_PART_ABSTRACT = $(FLOW_PART_RESULT)/prx_part.lef \
-                     $(FLOW_PART_RESULT)/prx_part_slow.lib \
-                     $(FLOW_PART_RESULT)/prx_part_fast.lib \
-                     $(FLOW_PART_RESULT)/prx_part_typ.lib
+# Abstract for the top, from the partition's ECO variant, which is the one
+# signed off; an earlier base stage may stand in while the top's placement
+# is judged (FLOW_PART_ABSTRACT_SOURCE=4_cts FLOW_PART_ABSTRACT_VARIANT=base)
+FLOW_PART_ABSTRACT_SOURCE  ?= 6_final
+FLOW_PART_ABSTRACT_VARIANT ?= eco
+FLOW_PART_ABSTRACT_DIR      = $(FLOW_BUILD)/results/asap7/prx_part/$(FLOW_PART_ABSTRACT_VARIANT)
+FLOW_PART_ABSTRACT = $(FLOW_PART_ABSTRACT_DIR)/prx_part.lef \
+                     $(FLOW_PART_ABSTRACT_DIR)/prx_part_slow.lib \
+                     $(FLOW_PART_ABSTRACT_DIR)/prx_part_fast.lib \
+                     $(FLOW_PART_ABSTRACT_DIR)/prx_part_typ.lib
 
 $(FLOW_STAMPS)/abstract.sha1: flow-always
 	$(call flow_hash,$(FLOW_SCRIPTS)/abstract.tcl)
@@ -213,8 +218,8 @@ flow_abstract = $(1) CORNERS=slow ABSTRACT_SOURCE=$(2) RUN_SCRIPT=$(FLOW_SCRIPTS
 	$(1) CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' ABSTRACT_SOURCE=$(2) \
 	  RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_typ run
 
-$(FLOW_PART_ABSTRACT) &: $(FLOW_PART_RESULT)/$(FLOW_PART_ABSTRACT_SOURCE).odb $(FLOW_STAMPS)/abstract.sha1
-	$(call flow_abstract,$(FLOW_PART_ORFS),$(FLOW_PART_ABSTRACT_SOURCE))
+$(FLOW_PART_ABSTRACT) &: $(FLOW_PART_ABSTRACT_DIR)/$(FLOW_PART_ABSTRACT_SOURCE).odb $(FLOW_STAMPS)/abstract.sha1
+	$(call flow_abstract,$(FLOW_PART_ORFS) FLOW_VARIANT=$(FLOW_PART_ABSTRACT_VARIANT),$(FLOW_PART_ABSTRACT_SOURCE))
 
 .PHONY: prx_part-abstract
 prx_part-abstract: $(FLOW_PART_ABSTRACT)
@@ -249,9 +254,6 @@ $(eval $(call flow_level_stages,prx_top,$$(FLOW_TOP_ORFS),$(FLOW_TOP_RESULT),\
 # Only ORFS's do- targets and run may be given the variant: a file target
 # such as drc finds no stages below 6_1_fill there and rebuilds the level
 # from synthesis over the ECO's results.
-
-FLOW_PART_ECO = $(FLOW_BUILD)/results/asap7/prx_part/eco
-FLOW_TOP_ECO  = $(FLOW_BUILD)/results/asap7/prx_top/eco
 
 # $(1) level, $(2) ORFS command, $(3) base results folder, $(4) ECO results folder
 define flow_level_eco

@@ -108,9 +108,11 @@ def bumps(block, pitch, land):
     return centres, len(columns), len(rows), die.dx() / dbu, die.dy() / dbu
 
 
-# A strap that crosses a land's edge would be fed over a sliver, which the
-# drop scripts' analysis turns into a feed at its nearest node, so it stops
-# the generator instead of being rounded either way
+# A strap that crosses a land's side edge would be fed over a sliver, which
+# the drop scripts' analysis turns into a feed at its nearest node, so it
+# stops the generator instead of being rounded either way. A strap that ends
+# inside a land (the corner bumps, whose lands reach past the grid's end at
+# the die edge) is fed only where it lies under the land.
 def feed_points(rail, centre, land, rail_straps):
     x, y = centre
     half = land / 2.0
@@ -122,14 +124,15 @@ def feed_points(rail, centre, land, rail_straps):
             raise SourceError(f"{rail} strap {x_low:.3f} to {x_high:.3f} um crosses the edge "
                               f"of the land at ({x:.3f}, {y:.3f}) um")
         width = x_high - x_low
-        count = int(land / width)
         strap_x = (x_low + x_high) / 2.0
+        low = max(y - half, y_low)
+        high = min(y + half, y_high)
+        count = int((high - low) / width)
+        if count < 1:
+            continue
+        middle = (low + high) / 2.0
         for index in range(count):
-            point_y = y + (index - (count - 1) / 2.0) * width
-            if not y_low <= point_y <= y_high:
-                raise SourceError(f"{rail} strap at x {strap_x:.3f} um ends before "
-                                  f"y {point_y:.3f} um in the land at ({x:.3f}, {y:.3f}) um")
-            points.append((strap_x, point_y))
+            points.append((strap_x, middle + (index - (count - 1) / 2.0) * width))
     if not points:
         raise SourceError(f"the {rail} land at ({x:.3f}, {y:.3f}) um holds no {rail} strap")
     return points

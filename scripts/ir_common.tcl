@@ -68,11 +68,11 @@ if {$ir_level ni {prx_part prx_top}} {
 }
 set ir_results  $ir_root/build/flow/results/asap7
 set ir_build    [ir_env IR_BUILD $ir_root/build/ir]
-set ir_odb      [ir_input [ir_env IR_ODB $ir_results/$ir_level/base/6_final.odb] database]
+set ir_odb      [ir_input [ir_env IR_ODB $ir_results/$ir_level/eco/6_final.odb] database]
 set ir_limits   [ir_input [ir_env IR_LIMITS $ir_root/signoff/$ir_level.limits.toml] "limits file"]
 set ir_out      [ir_env IR_OUT $ir_build/$ir_level]
 set ir_part     [ir_env IR_PART $ir_build/prx_part]
-set ir_part_lib [ir_env IR_PART_LIB $ir_results/prx_part/base/prx_part_slow.lib]
+set ir_part_lib [ir_env IR_PART_LIB $ir_results/prx_part/eco/prx_part_slow.lib]
 file mkdir $ir_out
 if {![info exists ::env(PLATFORM_DIR)]} {
   set ::env(PLATFORM_DIR) [ir_env FLOW_HOME]/platforms/asap7

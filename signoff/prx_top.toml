@@ -47,9 +47,9 @@ model = ["rtl/macros/fakeram7_64x256.v"]
 # Hardened partition, with its views from the routed partition
 [[macro]]
 name = "prx_part"
-lef  = "build/flow/results/asap7/prx_part/base/prx_part.lef"
-gds  = "build/flow/results/asap7/prx_part/base/6_final.gds"
-lib  = { slow = "build/flow/results/asap7/prx_part/base/prx_part_slow.lib", fast = "build/flow/results/asap7/prx_part/base/prx_part_fast.lib", typical = "build/flow/results/asap7/prx_part/base/prx_part_typ.lib" }
+lef  = "build/flow/results/asap7/prx_part/eco/prx_part.lef"
+gds  = "build/flow/results/asap7/prx_part/eco/6_final.gds"
+lib  = { slow = "build/flow/results/asap7/prx_part/eco/prx_part_slow.lib", fast = "build/flow/results/asap7/prx_part/eco/prx_part_fast.lib", typical = "build/flow/results/asap7/prx_part/eco/prx_part_typ.lib" }
 
 # Reserved and unused interface bits
 [[allow]]

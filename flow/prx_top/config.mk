@@ -20,8 +20,9 @@ export SYNTH_CANONICALIZE_TCL = $(PRX_SCRIPTS)/synth_blackbox.tcl
 export SDC_FILE         = $(TOP_SDC)
 export PRX_FLOW_SDC     = $(TOP_SDC)
 
-# SRAM macros and the partition abstract, one Liberty view per corner
-PART_VIEWS = $(WORK_HOME)/results/asap7/prx_part/base
+# SRAM macros and the partition abstract, one Liberty view per corner, from
+# the partition's signed-off ECO variant
+PART_VIEWS ?= $(WORK_HOME)/results/asap7/prx_part/eco
 export ADDITIONAL_LEFS = $(SRAM_LEF_DIR)/fakeram_256x64.lef \
                          $(SRAM_LEF_DIR)/fakeram7_128x64.lef \
                          $(PART_VIEWS)/prx_part.lef
@@ -85,4 +86,4 @@ export SCAN_CHAINS         = 16
 export SCAN_ENABLE         = 4 u_test.scan_en_q*
 export SCAN_EXCLUDE        = u_test.*
 export SCAN_MAP            = $(RESULTS_DIR)/scan_chains.json
-export SCAN_PART_MAP       = $(PART_VIEWS)/scan_chains.json
+export SCAN_PART_MAP       = $(WORK_HOME)/results/asap7/prx_part/base/scan_chains.json

@@ -306,13 +306,10 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   puts [join $lines "\n"]
   lappend ::summary {*}$lines
 
-  # Setup, then hold, then the port buffers, which go in after repair
-  # because their new nets have no parasitics until the round's extraction
+  # Setup, then hold; the port buffers go in after repair because their
+  # new nets have no parasitics until the round's extraction
   repair_timing_helper -setup
   repair_timing_helper -hold
-  if { $round == 1 } {
-    eco_port_buffers
-  }
 
   # Only new cells and those resized to another footprint are legalized
   set held {}
@@ -325,6 +322,12 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     }
   }
   log_cmd global_route -start_incremental
+  # The port buffers are made once incremental routing watches the
+  # database: a net made before it has no guide and stays unrouted (the
+  # buffer net of scan_in[3] in the ECO run after R35)
+  if { $round == 1 } {
+    eco_port_buffers
+  }
   log_cmd detailed_placement
   foreach {inst status} $held {
     $inst setPlacementStatus $status
