@@ -65,6 +65,12 @@ proc eco_port_buffers { } {
     $buffer setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
     $buffer setPlacementStatus PLACED
 
+    # Supplies first, since global_connect leaves a dont_touch cell alone
+    # (its pins stayed on no net in the ECO run after R35)
+    foreach supply {VDD VSS} {
+      [$buffer findITerm $supply] connect [$block findNet $supply]
+    }
+
     # Setup repair would take the buffer out again
     set_dont_touch [get_cells eco_port_buffer_$name]
     puts "ECO port buffer for [$bterm getName], [llength $loads] loads"
