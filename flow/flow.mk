@@ -221,8 +221,17 @@ flow_abstract = $(1) CORNERS=slow ABSTRACT_SOURCE=$(2) RUN_SCRIPT=$(FLOW_SCRIPTS
 $(FLOW_PART_ABSTRACT) &: $(FLOW_PART_ABSTRACT_DIR)/$(FLOW_PART_ABSTRACT_SOURCE).odb $(FLOW_STAMPS)/abstract.sha1
 	$(call flow_abstract,$(FLOW_PART_ORFS) FLOW_VARIANT=$(FLOW_PART_ABSTRACT_VARIANT),$(FLOW_PART_ABSTRACT_SOURCE))
 
+# The partition's GDS as the top merges it, with via cells of its own names
+FLOW_PART_MERGE_GDS = $(FLOW_PART_ABSTRACT_DIR)/prx_part_merge.gds
+
+$(FLOW_STAMPS)/gds-via-prefix.sha1: flow-always
+	$(call flow_hash,$(FLOW_SCRIPTS)/gds_via_prefix.py)
+
+$(FLOW_PART_MERGE_GDS): $(FLOW_PART_ABSTRACT_DIR)/6_final.gds $(FLOW_STAMPS)/gds-via-prefix.sha1
+	klayout -b -r $(FLOW_SCRIPTS)/gds_via_prefix.py -rd in_file=$< -rd out_file=$@ -rd prefix=prx_part_
+
 .PHONY: prx_part-abstract
-prx_part-abstract: $(FLOW_PART_ABSTRACT)
+prx_part-abstract: $(FLOW_PART_ABSTRACT) $(FLOW_PART_MERGE_GDS)
 
 # ============================================================================
 # Top
@@ -236,7 +245,7 @@ $(FLOW_STAMPS)/prx_top-synth.sha1: flow-always
 $(FLOW_TOP_RESULT)/1_2_yosys.v: $(FLOW_STAMPS)/prx_top-synth.sha1
 	$(FLOW_TOP_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_SYNTH)' do-yosys-canonicalize do-yosys
 
-$(FLOW_TOP_RESULT)/1_synth.odb: $(FLOW_TOP_RESULT)/1_2_yosys.v $(FLOW_PART_ABSTRACT)
+$(FLOW_TOP_RESULT)/1_synth.odb: $(FLOW_TOP_RESULT)/1_2_yosys.v $(FLOW_PART_ABSTRACT) $(FLOW_PART_MERGE_GDS)
 	$(FLOW_TOP_ORFS) do-1_synth
 
 prx_top-synth: $(FLOW_TOP_RESULT)/1_2_yosys.v

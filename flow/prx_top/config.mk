@@ -32,7 +32,9 @@ export ADDITIONAL_LIBS = $(SRAM_LIB_DIR)/fakeram_256x64.lib \
                          $(SRAM_LIB_DIR)/fakeram7_128x64.lib \
                          $(SRAM_LIB_DIR)/fakeram_256x128.lib \
                          $(SRAM_LIB_DIR)/fakeram7_64x256.lib
-export ADDITIONAL_GDS  = $(PART_VIEWS)/6_final.gds
+# The partition's GDS with its via cells renamed, so that the merge keeps
+# them apart from the top's (flow.mk)
+export ADDITIONAL_GDS  = $(PART_VIEWS)/prx_part_merge.gds
 LEVEL_SLOW_LIBS = $(ADDITIONAL_LIBS) $(PART_VIEWS)/prx_part_slow.lib
 LEVEL_FAST_LIBS = $(ADDITIONAL_LIBS) $(PART_VIEWS)/prx_part_fast.lib
 
