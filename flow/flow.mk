@@ -364,10 +364,11 @@ define flow_handoff_check
 	done; done
 endef
 
-# The partition's layout in the top's GDS must be the one handed off. The
-# flow's merge draws every standard cell that both levels use twice over
-# itself, so duplicates are ignored, and the top's own M7 to M9 layers are
-# left out of the layer tables, since the partition has none.
+# The partition's layout in the top's GDS must be the one handed off, with
+# its via cells renamed as the top's merge renames them. The flow's merge
+# draws every standard cell that both levels use twice over itself, so
+# duplicates are ignored, and the top's own M7 to M9 layers are left out of
+# the layer tables, since the partition has none.
 HANDOFF_GDS_LAYERS = 0-69/*;88-255/*
 
 .PHONY: handoff
@@ -378,8 +379,10 @@ handoff: $(HANDOFF_PART_ODB) $(HANDOFF_PART_GDS) $(HANDOFF_TOP_ODB) $(HANDOFF_TO
 	$(call flow_handoff,prx_top,$(HANDOFF_TOP_ORFS),$(HANDOFF_TOP_ODB),$(HANDOFF_TOP_GDS))
 	$(call flow_handoff_check,prx_part,$(HANDOFF_PART_ORFS))
 	$(call flow_handoff_check,prx_top,$(HANDOFF_TOP_ORFS))
+	klayout -b -r $(FLOW_SCRIPTS)/gds_via_prefix.py -rd in_file=$(HANDOFF_DIR)/prx_part/prx_part.gds \
+	  -rd out_file=$(HANDOFF_WORK)/prx_part_merge.gds -rd prefix=prx_part_
 	strmcmp -1 -m 10 -am '$(HANDOFF_GDS_LAYERS)' -as -bm '$(HANDOFF_GDS_LAYERS)' -bs -ta prx_part -tb prx_part \
-	  $(HANDOFF_DIR)/prx_top/prx_top.gds $(HANDOFF_DIR)/prx_part/prx_part.gds
+	  $(HANDOFF_DIR)/prx_top/prx_top.gds $(HANDOFF_WORK)/prx_part_merge.gds
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RECORDS=$(HANDOFF_RECORDS) HANDOFF_CHECK=manifest \
 	  HANDOFF_COMMIT=$(HANDOFF_COMMIT) HANDOFF_PART_RUN='$(HANDOFF_PART_RUN)' HANDOFF_PART_COMMIT=$(HANDOFF_PART_COMMIT) \
 	  HANDOFF_TOP_RUN='$(HANDOFF_TOP_RUN)' HANDOFF_TOP_COMMIT=$(HANDOFF_TOP_COMMIT) tclsh $(FLOW_SCRIPTS)/handoff_check.tcl
