@@ -51,6 +51,8 @@ R36    prx_top    3, 186e59e    logic checks at GRT    n/a        n/a         n/
 R37    prx_top    3, 2b0bda3    GDS, no ECO            -8.3       -0.014      -4.5    0         0      43,590    ``r37_top_routed.rst``
 R38    prx_part   3, 08e03f9    tree probes on R27     n/a        n/a         n/a     n/a       n/a    n/a       ``r38_partition_clock_spread.rst``
 R39    prx_top    3, 08e03f9    grid probes on R28     n/a        n/a         n/a     n/a       n/a    n/a       ``r39_top_grid_probe.rst``
+R40    prx_part   3, 0c81e89    ECO, sign-off run      +7.9       0           +7.4    0         0      76,820    ``r40_partition_eco_signoff.rst``
+R41    prx_top    3, 9861988    ECO                    +8.0       0           +9.0    0         0      43,861    ``r41_top_eco.rst``
 =====  =========  ============  =====================  =========  ==========  ======  ========  =====  ========  ==========================================
 
 R03 and R04 ran on the working sources before the first commit of the
