@@ -17,20 +17,16 @@ carry the streams' wires to the west and east edges.
 
 ## Targets and results
 
-The design is not signed off. The outline now holds the die to 160,000
-um2: the partitions shrank to 180.36 um square and the spine kept its
-routing floor (plan, section 7.1). The partition was rebuilt from synthesis
-on it and routed with no violation, and its whole sign-off run (R32)
-passed 27 checks, among them setup and hold in every mode and corner,
-static drop, the RTL comparison, equivalence, DRC, LVS, gate-level
-simulation, mutants and coverage. It failed one: a scan input port met its
-flip-flop with no buffer. The ECO stage now adds such buffers, and its
-variant of the partition is the one to sign off (R35). On the top, the
-first detailed route stopped at about 20 spacing violations at one
-partition's pin edge, where the spine's supply straps ended too close to
-the pins (R34); with a halo around the partitions in the grid, the top
-routed with no violation (R37). Its ECO and its sign-off run have not run
-on this outline.
+The design is not signed off. The outline holds the die to 160,000 um2:
+the partitions shrank to 180.36 um square and the spine kept its routing
+floor (plan, section 7.1). The partition was rebuilt from synthesis on it,
+routed with no violation and closed by the ECO stage, which also buffers
+the scan input that stitching had joined straight to a flip-flop. Its
+whole sign-off run on that ECO variant ended SIGNOFF PASS with 28 checks
+(R40, commit 0c81e89). The top routed with no violation on the new
+outline (R37), and its ECO closed the flow's setup and hold misses
+(R41). The top's whole sign-off run, the flat checks over both levels and
+the release run from a clean clone have not ended on this outline.
 
 The following table gives the targets of the statement of work against
 what has been measured. Each figure names its run record in `runs/` or
@@ -43,13 +39,13 @@ the command, and the commit it was made from.
 | Function against the reference model | every result | 12 of 12 runs and the partition bench's 2 runs pass; gate-level runs pass on both netlists of the partition (24 of 24); the top's final netlist was not simulated on this outline | sign-off run R32 (commit 3af58da) |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 29 of 30 and 20 of 20; top 30 of 30 and 20 of 20 | R35; CI on a clean clone of 622e2fb |
 | Coverage | 90% lines and branches | partition 100% lines, 96.1% branches; top 99.13% and 97.68% | R35; CI on a clean clone of 622e2fb |
-| Core clock 943 ps, partition | met at SS, hold met at FF | setup +7.4 ps at SS, hold +2.1 ps, in all four modes | R32 sign-off run |
-| Core clock 943 ps, top | met | on the new outline routed without ECO, the flow reads -8.3 ps setup at SS and -4.5 ps hold at FF at an SRAM input (40 ps of flow uncertainty there); on the old outline met after the ECO | R37 final report; R30 |
+| Core clock 943 ps, partition | met at SS, hold met at FF | setup +7.9 ps at SS, hold +7.4 ps, in all four modes | R40 sign-off run (commit 0c81e89) |
+| Core clock 943 ps, top | met | the flow reads +8.0 ps setup at SS and +9.0 ps hold at FF after the ECO (-8.3 ps and -4.5 ps before it); the sign-off run has not ended on this outline | R41 ECO log; R37 final report |
 | Clock balance across the levels | skew under 100 ps | not measured on the new outline; a partition's registers spread over 91.4 ps at SS in its timing view; 146.8 ps at SS flat on the old outline (missed) | R32; `scripts/flat_checks.py` on R28 |
 | Flat timing over both levels | met | not run on the new outline; setup -8.6 ps at SS on the old outline (missed) | R30 |
 | Utilization | 53%, die at most 160,000 um2 | the block 53.75% of its core with the routed partition and the placed top, die 159,535.5 um2; partition 57.47% at its floorplan, die 32,530 um2 | `flow/check_floorplan.py` on R32 and R37; R35 sign-off goals |
 | Channels | at most 12 um | 10.58 um west and east, 10.80 um beside the spine, 1.94 and 1.89 um at the die edges | R34 |
-| SLVT share | at most 35% of cells | 27.6% (partition) after routing; 8.29% (top, old outline) | R32 final report; `scripts/cell_share.py` on R28 |
+| SLVT share | at most 35% of cells | 27.5% (partition), 8.6% (top), both ECO variants | R40 and R41 final reports |
 | Hold buffers | under 10% of cell area | 4.19% (partition), 8.13% (top with its ECO), old outline | `scripts/cell_share.py` on R27 and R30 |
 | Skew, shift groups 0 to 3 | under 80 ps | a partition's own spread, 91.4 ps at SS in its view (missed) | R32 |
 | Skew, group 4 | under 80 ps | 68.2 ps at SS and 53.7 ps at FF, old outline | `scripts/flat_checks.py` on R28 |
@@ -58,7 +54,7 @@ the command, and the commit it was made from.
 | Size | about 128,000 instances | 310,201 cells after synthesis, the partition's 69,077 four times and the top's 33,893 (missed; the products cost 550 to 700 cells each) | R32, R36 |
 | Static drop, partition | 0.4% at 1.0 times power | 0.223% VDD, 0.216% VSS | R32 sign-off run |
 | Static drop, top | 2.0% at 1.0 times power | 1.49% VDD and 1.29% VSS with the new grid on the old outline's database; not judged on the new outline | R39 (probe on R28's database) |
-| Static drop in shift and in the stagger slot | 3% shared, 0.5% partition and 2.5% top | partition 0.040% in shift and 0.158% in the stagger slot (VSS); top 0.351% and 0.814%, old outline | `scripts/ir_shift.tcl` on R32 and R28 |
+| Static drop in shift and in the stagger slot | 3% shared, 0.5% partition and 2.5% top | partition 0.040% in shift and 0.158% in the stagger slot (VSS); top 0.351% and 0.814%, old outline | `scripts/ir_shift.tcl` on R40 and R28 |
 | DRC and LVS | clean | partition: DRC deck 3 of 3, LVS traced 7 of 7; top: routed with no router violation, decks not yet run | R32 sign-off run; R37 |
 
 Figures that rest on the SRAM macros' typical-only timing views are
@@ -78,24 +74,23 @@ Closed: the specification and interface, the bit-accurate reference model,
 the whole RTL at full size, the self-checking testbench with its twelve
 runs and a partition-level bench, constraints for both levels in all four
 modes, the flow at both levels on a scripted floorplan at 53%, scan
-insertion and stitching, clock trees with SRAM taps, the partition routed
-with its GDS and passing every sign-off check but one port buffer (R32),
-synthesis that keeps the RTL's register names, the hand-off views and
+insertion and stitching, clock trees with SRAM taps, the partition routed,
+closed by its ECO variant and signed off (R40), the top routed and closed
+by its ECO variant in the flow's own timing (R41), synthesis that keeps the RTL's register names, the hand-off views and
 their read-back (`make handoff`), the chain map, and CI with mutants,
 coverage and the block's outline check.
 
-Open, each with its figure in `signoff/pending`: the top's ECO and
-sign-off run on the new outline, and the netlist simulations and flat
-checks on it; the partition's ECO variant with its port buffer and its
-whole run; the clock skew over both levels and within the shift
+Open, each with its figure in `signoff/pending`: the top's sign-off run
+on the new outline, and the netlist simulations, IR maps and flat checks
+on it; the release run from a clean clone; the clock skew over both levels and within the shift
 groups, whose causes a per-branch report has traced (plan, section 6.5);
 the size against the estimate; one equivalent mutant.
 
 The post-route ECO stage (`make prx_part-eco`, `make prx_top-eco`) repairs
 setup and hold on a routed database and reroutes the changed nets as the
 variant `eco`; its first round also buffers every input port that meets
-logic directly. The sign-off configurations and `make checks` name the
-top's ECO variant.
+logic directly. The sign-off configurations and `make checks` name both
+levels' ECO variants, and the top reads the partition's ECO views.
 
 `signoff` is the project's sign-off command. It is installed on the machine
 and is not part of this repository.
