@@ -400,15 +400,12 @@ this release, with the run of each figure.
 =============================================  ============================================================
 Item                                           State
 =============================================  ============================================================
-Partition port buffer                          scan_in[3] meets its flip-flop with no buffer; the whole
-                                               runs R32 and R35 pass every other check; the ECO that adds
-                                               the buffer stopped on unrouted nets (R35)
-Top ECO and sign-off                           the top is routed on the current outline with no violation,
-                                               -8.3 ps setup at SS in the flow (R37); its ECO and sign-off
-                                               run have not run
-Top static drop                                1.49% and 1.29% against 2.0% with the current grid on the
-                                               previous outline's database (R39); not judged on the current
-                                               outline
+Partition                                      signed off on its ECO variant (R40)
+Top sign-off                                   routed with no violation (R37), and the ECO closes the
+                                               flow's timing at +8.0 ps setup at SS and +9.0 ps hold at
+                                               FF (R41); its whole sign-off run has not ended
+Top static drop                                1.19% (VDD) and 1.07% (VSS) against 2.0% on the routed top
+                                               before its ECO (R41); not judged on the ECO variant
 Flat timing over both levels                   setup -8.6 ps at SS on the previous outline (R30); not run
                                                on the current one
 Clock skew                                     a partition's registers spread over 91.4 ps at SS (R32);
