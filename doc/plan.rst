@@ -471,7 +471,12 @@ wire (about 18 ps), leaf buffers in the channels between macros (about
 attached before the trim through a buffer of their own, with the latest
 branches sized up ahead of any delay, halved the spread at the tree (96.3
 to 44.3 ps) and after global routing (101.6 to 56.9 ps) in trial runs of
-the tree alone on R27's placement (R38); that change is not yet in the flow.
+the tree alone on R27's placement (R38). Repeated on the release
+run's placement with a buffer at each tap and the leaves sized into a 20 ps
+window, the spread fell from 93.3 to 32.8 ps at the tree and to 50.7 ps
+after global routing, where nine leaves in the channel between ``u_cov1``
+and ``u_weight`` set the late end (R43). The change is not yet in the
+flow.
 
 7 Floorplan
 ===========
