@@ -53,7 +53,10 @@ R38    prx_part   3, 08e03f9    tree probes on R27     n/a        n/a         n/
 R39    prx_top    3, 08e03f9    grid probes on R28     n/a        n/a         n/a     n/a       n/a    n/a       ``r39_top_grid_probe.rst``
 R40    prx_part   3, 0c81e89    ECO, sign-off run      +7.9       0           +7.4    0         0      76,820    ``r40_partition_eco_signoff.rst``
 R41    prx_top    3, 9861988    ECO                    +8.0       0           +9.0    0         0      43,861    ``r41_top_eco.rst``
+R42    prx_part   3, 0de70b4    release, sign-off run  +7.9       0           +7.4    0         0      76,820    ``r42_release_run.rst``
+R42    prx_top    3, 0de70b4    release, sign-off run  -13.2      -0.312      -3.0    0         0      44,825    ``r42_release_run.rst``
 R43    prx_part   3, b7f14b5    tree trials at GRT     +4.9       0           n/a     0         n/a    75,993    ``r43_partition_tree_trials.rst``
+R44    prx_part   3, b7f14b5    tree trial at GRT      +4.0       0           n/a     0         n/a    75,998    ``r44_partition_tree_routed_trim.rst``
 =====  =========  ============  =====================  =========  ==========  ======  ========  =====  ========  ==========================================
 
 R03 and R04 ran on the working sources before the first commit of the
