@@ -164,37 +164,37 @@ points 1.6 um apart along its M9 straps within each land. On the current
 outline the M8 pairs repeat every 6.25 um from 3.125 um beside the bump
 centres, and one M7 pair straddles each partition's centre line, where the
 partition's current is drawn (design specification, section 8). On the
-previous outline's database that grid reads 1.49% (R39); on the current
-outline it is not yet judged.
+release database that grid reads 1.331% (VDD) and 1.304% (VSS) in the
+sign-off command's ir check (R42).
 
-The following table gives the power of each mode, as measured so far.
+The following table gives the power of each mode on the release
+databases (R42).
 
 =========  ============  ====================  ===================================================
 Mode       Level         Power                 Source
 =========  ============  ====================  ===================================================
-func       top           239.5 mW              sign-off power figure, run R28
-func       partition     50.9 mW               sign-off power figure, run R27
-shift      whole block   49.6 mW               ``scripts/ir_shift.tcl`` on the routed top of R21
-                                               (R23)
-shift      stagger slot  56.3 mW               the same (R23), busiest group at five times its
-                                               average shift power
+func       top           240.9 mW              sign-off power figure, workload at TT
+func       partition     50.8 mW               sign-off power figure, workload at TT
+shift      whole block   50.5 mW               ``scripts/ir_shift.tcl``, random fill, gates open
+shift      stagger slot  57.3 mW               the same, busiest group at five times its average
+                                               shift power
 mbist      whole block   not measured
 =========  ============  ====================  ===================================================
 
 The 3% static drop per rail of the specification is taken whole inside
 the block, from the bumps down, because the levels' drops add, so the chip
 must hold VDD and VSS at the bumps. The following table gives the shares of
-the two levels and the latest figures. The functional drop is judged at
-1.0 times the workload's power, where the shares are 0.4% and 2.0%, and
-the shift cases at 1.25 times their power, where they are 0.5% and 2.5%.
+the two levels and the release figures (R42). The functional drop is
+judged at 1.0 times the workload's power, where the shares are 0.4% and
+2.0%, and the shift cases at 1.25 times their power, where they are 0.5%
+and 2.5%.
 
 ============  ==========  ===============  =========  =======================  =======================
 Case          Power       Partition share  Top share  Partition                Top
 ============  ==========  ===============  =========  =======================  =======================
-func          1.0 times   0.4%             2.0%       0.437% VDD, 0.418% VSS   2.673% VDD, 2.606% VSS
-                                                      (R27, missed)            (R28, missed)
-shift         1.25 times  0.5%             2.5%       0.080% VDD (R27)         0.351% VDD (R28)
-stagger slot  1.25 times  0.5%             2.5%       0.322% VDD (R27)         0.814% VDD (R28)
+func          1.0 times   0.4%             2.0%       0.223% VDD, 0.216% VSS   1.331% VDD, 1.304% VSS
+shift         1.25 times  0.5%             2.5%       0.032% VDD, 0.040% VSS   0.178% VDD, 0.189% VSS
+stagger slot  1.25 times  0.5%             2.5%       0.128% VDD, 0.158% VSS   0.568% VDD, 0.565% VSS
 ============  ==========  ===============  =========  =======================  =======================
 
 The functional figures are the sign-off command's, and the shift figures
@@ -231,9 +231,9 @@ knows its phase.
 ``clk`` and ``hclk`` must both run whenever the block is out of reset in
 function, because the fabric sends the configuration to the core after
 every core reset. ``tclk`` may be stopped in mission mode. A
-partition's clock insertion from its clock pin to its registers is 361.4 ps
-at SS and 210.2 ps at FF (R27), and the top balances it against its own
-core tree.
+partition's mean clock insertion from its clock pin to its registers is
+378.3 ps at SS and 211.0 ps at FF (R42), and the top balances it against
+its own core tree.
 
 6 Port budgets
 ==============
@@ -394,27 +394,28 @@ scan chains (group 4), so in scan test the bus carries scan data.
 11 Open at release
 ==================
 
-The block is not signed off. The following table gives what is open at
-this release, with the run of each figure.
+The block is not signed off at the top. The following table gives what
+is open at release 1.0, with the run of each figure.
 
 =============================================  ============================================================
 Item                                           State
 =============================================  ============================================================
-Partition                                      signed off on its ECO variant (R40)
-Top sign-off                                   routed with no violation (R37), and the ECO closes the
-                                               flow's timing at +8.0 ps setup at SS and +9.0 ps hold at
-                                               FF (R41); its whole sign-off run has not ended
-Top static drop                                1.19% (VDD) and 1.07% (VSS) against 2.0% on the routed top
-                                               before its ECO (R41); not judged on the ECO variant
-Flat timing over both levels                   setup -8.6 ps at SS on the previous outline (R30); not run
-                                               on the current one
-Clock skew                                     a partition's registers spread over 91.4 ps at SS (R32);
-                                               146.8 ps over both levels on the previous outline (R28,
-                                               R27), against 100 ps
+Partition                                      signed off on its ECO variant in the release run (R42), also
+                                               with ``--release``
+Top setup                                      -13.2 ps at SS in func and mbist, 58 endpoints in the solver
+                                               (R42)
+Top hold                                       -3.0 ps at FF in shift and capture, 3 endpoints on
+                                               ``ahb_hwdata[19]`` (R42)
+Top slew                                       352.7 ps against 320 ps at SS on 11 pins (R42)
+Flat timing over both levels                   setup as the top's; hold -1.2 ps at SS in shift and -3.2 ps
+                                               at FF in capture; every crossing into and out of the
+                                               partitions met (R42)
+Clock skew                                     144.2 ps at SS and 97.7 ps at FF over both levels against
+                                               100 ps; shift groups 0 to 3 at 91.7 ps at SS against 80 ps
+                                               (R42)
 Shift constraints in OpenSTA                   the repository's shift SDCs leave the registers behind the
                                                clock gates untimed in OpenSTA; the hand-off lifts the case
                                                value on the gates' SE pins (section 1)
-Hand-off views                                 to be written from the final databases
 =============================================  ============================================================
 
 Timing that rests on the SRAM macros' typical-only views is an estimate.

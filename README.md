@@ -8,57 +8,72 @@ and equalizes every resource element. Failed LBT subbands are erased. The
 block takes one element per cycle and emits one, at 1.06 GHz in ASAP7, as a
 top level and four copies of one hardened partition, with 27 SRAM macros.
 
-![Top level routed on the 53% outline (run R37)](runs/prx_top_route.png)
+![Top level of release 1.0, routed (run R42)](runs/prx_top_route.png)
 
-The picture shows the top routed on its outline of 425.09 x 375.30 um: the
-four partitions as hard macros around the north-south spine, the spine's
-SRAM column at its north end, and the ingress and egress channels, which
-carry the streams' wires to the west and east edges.
+The picture shows the released top on its outline of 425.09 x 375.30 um:
+the four partitions as hard macros around the north-south spine, the
+spine's SRAM column at its north end, and the ingress and egress channels,
+which carry the streams' wires to the west and east edges.
 
-## Targets and results
+## Release 1.0
 
-The design is not signed off. The outline holds the die to 160,000 um2:
-the partitions shrank to 180.36 um square and the spine kept its routing
-floor (plan, section 7.1). The partition was rebuilt from synthesis on it,
-routed with no violation and closed by the ECO stage, which also buffers
-the scan input that stitching had joined straight to a flip-flop. Its
-whole sign-off run on that ECO variant ended SIGNOFF PASS with 28 checks
-(R40, commit 0c81e89). The top routed with no violation on the new
-outline (R37), and its ECO closed the flow's setup and hold misses
-(R41). The top's whole sign-off run, the flat checks over both levels and
-the release run from a clean clone have not ended on this outline.
+Release 1.0 is commit 0de70b4, built by `make -k signoff` from a clean
+clone into an empty build folder (run R42, `runs/r42_release_run.rst`).
+The run rebuilt both levels from synthesis to GDS with their ECO
+variants, ran the sign-off command with `--record` on each, the netlist
+simulations, the drop maps and `make handoff`. The flat checks, which
+make runs only after a passing top, and the chain map were run by hand
+on the same databases.
+
+The partition `prx_part` is signed off: `SIGNOFF PASS prx_part: 28
+passed`, and `signoff run --release` gave `SIGNOFF PASS prx_part: 29
+passed`. The top `prx_top` is not signed off: `SIGNOFF FAIL prx_top (not
+signed off): 27 passed; failed: slack, electrical`. It misses setup by
+13.2 ps at SS (58 endpoints in the solver), hold by 3.0 ps at FF in shift
+and capture (3 endpoints on one AHB input) and the slew limit on 11 pins
+(352.7 ps against 320 ps). The top's ECO variant ended its two rounds at
+-13.2 ps, and its rounds repair no slew. The clock skew over both levels
+and within the partitions' shift groups is missed as well, in the
+project's own flat checks. The recorded figures are in `runs/signoff.csv`.
 
 The following table gives the targets of the statement of work against
-what has been measured. Each figure names its run record in `runs/` or
-the command, and the commit it was made from.
+the release run. Each figure names its run record in `runs/` or the
+command.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured in R42 (commit 0de70b4) | Source |
 |---|---|---|---|
-| Four-sector slot | at most 137,500 cycles | 137,088 cycles | bench `workload`; sign-off run R32 |
-| Ingress-to-egress latency, weights ready | at most 20 cycles | 17 cycles | bench `workload`; sign-off run R32 |
-| Function against the reference model | every result | 12 of 12 runs and the partition bench's 2 runs pass; gate-level runs pass on both netlists of the partition (24 of 24); the top's final netlist was not simulated on this outline | sign-off run R32 (commit 3af58da) |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 29 of 30 and 20 of 20; top 30 of 30 and 20 of 20 | R35; CI on a clean clone of 622e2fb |
-| Coverage | 90% lines and branches | partition 100% lines, 96.1% branches; top 99.13% and 97.68% | R35; CI on a clean clone of 622e2fb |
-| Core clock 943 ps, partition | met at SS, hold met at FF | setup +7.9 ps at SS, hold +7.4 ps, in all four modes | R40 sign-off run (commit 0c81e89) |
-| Core clock 943 ps, top | met | the flow reads +8.0 ps setup at SS and +9.0 ps hold at FF after the ECO (-8.3 ps and -4.5 ps before it); the sign-off run has not ended on this outline | R41 ECO log; R37 final report |
-| Clock balance across the levels | skew under 100 ps | not measured on the new outline; a partition's registers spread over 91.4 ps at SS in its timing view; 146.8 ps at SS flat on the old outline (missed) | R32; `scripts/flat_checks.py` on R28 |
-| Flat timing over both levels | met | not run on the new outline; setup -8.6 ps at SS on the old outline (missed) | R30 |
-| Utilization | 53%, die at most 160,000 um2 | the block 53.75% of its core with the routed partition and the placed top, die 159,535.5 um2; partition 57.47% at its floorplan, die 32,530 um2 | `flow/check_floorplan.py` on R32 and R37; R35 sign-off goals |
-| Channels | at most 12 um | 10.58 um west and east, 10.80 um beside the spine, 1.94 and 1.89 um at the die edges | R34 |
-| SLVT share | at most 35% of cells | 27.5% (partition), 8.6% (top), both ECO variants | R40 and R41 final reports |
-| Hold buffers | under 10% of cell area | 4.19% (partition), 8.13% (top with its ECO), old outline | `scripts/cell_share.py` on R27 and R30 |
-| Skew, shift groups 0 to 3 | under 80 ps | a partition's own spread, 91.4 ps at SS in its view (missed) | R32 |
-| Skew, group 4 | under 80 ps | 68.2 ps at SS and 53.7 ps at FF, old outline | `scripts/flat_checks.py` on R28 |
-| Slew, clock-pin slew and port skew | Liberty and SDC limits, 60 ps at TT | pass at the partition (clock-pin slew 28.6 ps) | R32 sign-off run |
-| Scan shift and memory BIST on netlists | pass on the final netlists | all 16 chains with the stagger, the BIST run and the BIST run with a stuck bit pass on the old outline; not run on the new one | `scripts/netlist_sim.py all` on R28 and R27 |
-| Size | about 128,000 instances | 310,201 cells after synthesis, the partition's 69,077 four times and the top's 33,893 (missed; the products cost 550 to 700 cells each) | R32, R36 |
-| Static drop, partition | 0.4% at 1.0 times power | 0.223% VDD, 0.216% VSS | R32 sign-off run |
-| Static drop, top | 2.0% at 1.0 times power | 1.49% VDD and 1.29% VSS with the new grid on the old outline's database; not judged on the new outline | R39 (probe on R28's database) |
-| Static drop in shift and in the stagger slot | 3% shared, 0.5% partition and 2.5% top | partition 0.040% in shift and 0.158% in the stagger slot (VSS); top 0.351% and 0.814%, old outline | `scripts/ir_shift.tcl` on R40 and R28 |
-| DRC and LVS | clean | partition: DRC deck 3 of 3, LVS traced 7 of 7; top: routed with no router violation, decks not yet run | R32 sign-off run; R37 |
+| Four-sector slot | at most 137,500 cycles | 137,088 cycles | bench `workload`, both sign-off runs |
+| Ingress-to-egress latency, weights ready | at most 20 cycles | 17 cycles | bench `workload`, both sign-off runs |
+| Function against the reference model | every result | top bench 17 of 17, partition bench 15 of 15; gate-level runs 24 of 24 at each level | both sign-off runs |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 29 of 30 and 20 of 20; top 30 of 30 and 20 of 20 | both sign-off runs |
+| Coverage | 90% lines and branches | partition 100% lines, 96.06% branches; top 99.13% and 97.68% | both sign-off runs |
+| Core clock 943 ps, partition | met at SS, hold met at FF | setup +7.9 ps at SS, hold +7.4 ps at FF, in all four modes | partition sign-off run |
+| Core clock 943 ps, top | met at SS, hold met at FF | setup -13.2 ps at SS in func and mbist (missed); hold -3.0 ps at FF in shift and capture (missed) | top sign-off run |
+| Flat timing over both levels | met | setup -13.2 ps at SS, the top's own path; hold -1.2 ps at SS and -0.7 ps at FF in shift and -3.2 ps at FF in capture (missed); every crossing into and out of the partitions met at SS (worst +37.2 ps setup and +40.2 ps hold) | `scripts/flat_checks.py` |
+| Clock balance across the levels | skew under 100 ps | 144.2 ps at SS (missed), 97.7 ps at FF | `scripts/flat_checks.py` |
+| Skew, shift groups 0 to 3 | under 80 ps | 91.7 ps at SS (missed), 44.2 ps at FF | `scripts/flat_checks.py` |
+| Skew, group 4 | under 80 ps | 74.0 ps at SS, 47.5 ps at FF | `scripts/flat_checks.py` |
+| Slew, clock-pin slew and port skew | Liberty and SDC limits, 60 ps at TT | partition passes (clock-pin slew 28.6 ps); top misses slew on 11 pins at SS (352.7 ps against 320 ps), clock-pin slew 43.3 ps | both sign-off runs |
+| Utilization | 53%, die at most 160,000 um2 | the block 54.35% of its core after routing, die 159,535.5 um2; partition 59.92% of its core, die 32,529.7 um2 | `flow/check_floorplan.py` on the final databases; partition sign-off run |
+| Channels | at most 12 um | 10.58 um west and east; 10.80 um beside the spine | `flow/check_floorplan.py` on the final databases; R34 |
+| SLVT share | at most 35% of cells | 27.46% (partition), 8.26% (top) | `scripts/flat_checks.py` |
+| Hold buffers | under 10% of cell area | 4.63% (partition), 8.87% (top) | `scripts/flat_checks.py` |
+| Scan shift and memory BIST on netlists | pass on the final netlists | all 16 chains with the stagger, the BIST run and the BIST run with a stuck bit pass | `scripts/netlist_sim.py all` |
+| Size | about 128,000 instances | 310,201 cells after synthesis, the partition's 69,077 four times and the top's 33,893 (missed; the products cost 550 to 700 cells each) | both sign-off runs |
+| Static drop, partition | 0.4% at 1.0 times power | 0.223% VDD, 0.216% VSS | partition sign-off run |
+| Static drop, top | 2.0% at 1.0 times power | 1.331% VDD, 1.304% VSS | top sign-off run |
+| Static drop in shift and in the stagger slot | 3% shared, 0.5% partition and 2.5% top | partition 0.040% in shift and 0.158% in the stagger slot; top 0.189% and 0.568% (worst rail each) | `scripts/ir_shift.tcl` |
+| DRC and LVS | clean | both levels pass the deck (3 of 3) and LVS (7 of 7) | both sign-off runs |
 
 Figures that rest on the SRAM macros' typical-only timing views are
 estimates, since the kit's fakeram views have no slow or fast corner.
+That holds for every timing figure above that passes through an SRAM.
+
+The drop maps of the release databases are in `runs/`, each at 1.25 times
+power: `ir_r42_part_{func,shift,stagger}_{VDD,VSS}.png` and
+`ir_r42_top_{func,shift,stagger}_{VDD,VSS}.png`. Their figures are in the
+R42 record. The hand-off views are build products in `build/handoff/`,
+listed with their sizes in the same record.
 
 ## Status
 
@@ -74,17 +89,23 @@ Closed: the specification and interface, the bit-accurate reference model,
 the whole RTL at full size, the self-checking testbench with its twelve
 runs and a partition-level bench, constraints for both levels in all four
 modes, the flow at both levels on a scripted floorplan at 53%, scan
-insertion and stitching, clock trees with SRAM taps, the partition routed,
-closed by its ECO variant and signed off (R40), the top routed and closed
-by its ECO variant in the flow's own timing (R41), synthesis that keeps the RTL's register names, the hand-off views and
-their read-back (`make handoff`), the chain map, and CI with mutants,
-coverage and the block's outline check.
+insertion and stitching, clock trees with SRAM taps, the partition
+rebuilt from a clean clone, closed by its ECO variant and signed off
+(R42), the top routed with no violation and through DRC, LVS, static drop,
+crossings, equivalence and the gate-level runs (R42), synthesis that keeps
+the RTL's register names, the hand-off views and their read-back (`make
+handoff`), the netlist simulations and drop maps on the release databases,
+the chain map, and CI with mutants, coverage and the block's outline
+check.
 
-Open, each with its figure in `signoff/pending`: the top's sign-off run
-on the new outline, and the netlist simulations, IR maps and flat checks
-on it; the release run from a clean clone; the clock skew over both levels and within the shift
-groups, whose causes a per-branch report has traced (plan, section 6.5);
-the size against the estimate; one equivalent mutant.
+Open, each with its figure in `signoff/pending`: the top's setup at SS
+(-13.2 ps), its hold in shift and capture at FF (-3.0 ps) and its slew on
+11 pins (352.7 ps against 320 ps), all from the release run; the clock
+skew over both levels (144.2 ps at SS) and within shift groups 0 to 3
+(91.7 ps at SS), whose causes a per-branch report has traced (plan,
+section 6.5) and whose fix has reached 29.8 ps of partition spread at
+global routing but not detailed routing (R44); the size against the
+estimate; one equivalent mutant.
 
 The post-route ECO stage (`make prx_part-eco`, `make prx_top-eco`) repairs
 setup and hold on a routed database and reroutes the changed nets as the
