@@ -475,8 +475,9 @@ the tree alone on R27's placement (R38). Repeated on the release
 run's placement with a buffer at each tap and the leaves sized into a 20 ps
 window, the spread fell from 93.3 to 32.8 ps at the tree and to 50.7 ps
 after global routing, where nine leaves in the channel between ``u_cov1``
-and ``u_weight`` set the late end (R43). Those leaves hang on one net
-whose routed wire runs on M2 and M3, where the trim assumed the M5 rate.
+and ``u_weight`` set the late end (R43). Those leaves hang on one long
+net, and global routing puts the leaf nets below them on M2 and M3, where
+the trim assumed the M5 rate.
 Sizing the buffers above the latest leaves again on global-route
 parasitics brought the spread to 29.8 ps at SS and 20.5 ps at FF after
 global routing (R44), inside the partition's 45 ps share. The change is

@@ -116,7 +116,7 @@ In each round the repair's own figure reached +10 ps on the 10 ps margin
 is better than its base, so the sign-off run took the -13.2 ps database.
 The worst path runs from ``u_solver.s4_shift[0]`` through ``place12428``
 (BUFx10, 75 loads, 50.2 fF) and takes 121.6 ps in the next gate
-(``_54137_``, OA211x2, 3.6 um from the buffer). That path was not traced
+(``_54137_``, OA211x2, 12.1 um east and 2.4 um south of the buffer). That path was not traced
 further. R41 closed the same stage in one round on R37's top, whose
 database differed from this one by the partition views of R40.
 
@@ -144,7 +144,11 @@ looked into further. Every other check passed,
 among them the bench (17 of 17), gate-level runs (24 of 24), coverage
 (99.13% lines, 97.68% branches), mutants (30 of 30, control 20 of 20),
 equivalence, crossings, clocks (port skew 23.9 ps at SS against 47.15 ps,
-clock-pin slew 43.3 ps at TT), DRC on all windows, LVS and static drop.
+clock-pin slew 43.3 ps at TT), the drc deck, LVS and static drop. The
+deck ran on 327 of the die's 1,634 windows, the command's own sample
+(``note: the deck ran on 327 of the die's 1634 windows; --seed draws
+others``), with the SRAMs fakeram7_128x64 and fakeram_256x64 taken as
+their LEF pins. The partition's deck ran on 73 of its 361 windows.
 
 The following table gives the top's figures from that run.
 
@@ -277,5 +281,8 @@ The top is not signed off, for setup, hold in the shift and capture modes
 and slew, and the skew over both levels and in shift groups 0 to 3 is
 missed (``signoff/pending``). The mbist mode's power was not measured.
 Timing through the SRAMs rests on their typical-only views and is an
-estimate. The partition tree of R44, which brings the partition's spread
+estimate. Equivalence passed at both levels but is not a full proof: 1 of
+20,259 compare points in the partition (``u_cov.mean_carry_q[33]``) and 2
+of 22,123 in the top (``u_solver.sinr_base[43]``,
+``u_solver.u_recip.operand[43]``) rest on 20,000 random cycles. The partition tree of R44, which brings the partition's spread
 inside its share at global routing, is not in this release.

@@ -63,7 +63,7 @@ command.
 | Static drop, partition | 0.4% at 1.0 times power | 0.223% VDD, 0.216% VSS | partition sign-off run |
 | Static drop, top | 2.0% at 1.0 times power | 1.331% VDD, 1.304% VSS | top sign-off run |
 | Static drop in shift and in the stagger slot | 3% shared, 0.5% partition and 2.5% top | partition 0.040% in shift and 0.158% in the stagger slot; top 0.189% and 0.568% (worst rail each) | `scripts/ir_shift.tcl` |
-| DRC and LVS | clean | both levels pass the deck (3 of 3) and LVS (7 of 7) | both sign-off runs |
+| DRC and LVS | clean | both levels pass the deck (3 of 3) on the command's sample of windows (partition 73 of 361, top 327 of 1,634; the remaining windows not run) and LVS (7 of 7) | both sign-off runs |
 
 Figures that rest on the SRAM macros' typical-only timing views are
 estimates, since the kit's fakeram views have no slow or fast corner.
@@ -91,7 +91,7 @@ runs and a partition-level bench, constraints for both levels in all four
 modes, the flow at both levels on a scripted floorplan at 53%, scan
 insertion and stitching, clock trees with SRAM taps, the partition
 rebuilt from a clean clone, closed by its ECO variant and signed off
-(R42), the top routed with no violation and through DRC, LVS, static drop,
+(R42), the top routed with no violation and through the sampled DRC windows, LVS, static drop,
 crossings, equivalence and the gate-level runs (R42), synthesis that keeps
 the RTL's register names, the hand-off views and their read-back (`make
 handoff`), the netlist simulations and drop maps on the release databases,
