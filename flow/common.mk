@@ -64,17 +64,27 @@ export PRE_CTS_TCL            = $(PRX_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(PRX_SCRIPTS)/cts_post.tcl
 export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
-# After the tree, early branches are delayed into a window below the late
-# arrival, with a margin under the 80 ps shift-group limit for routing
-export CLOCK_TRIM_WINDOW      = 40
-export CLOCK_TRIM_STEP        = 15
+# After the tree, late leaves are sized up, early branches are delayed into
+# a window below the late arrival and leaves are sized into it. The window
+# leaves room under the partition's 45 ps share for routing, and the step is
+# the delay of a BUFx2 ahead of a leaf or clock gate at SS.
+export CLOCK_TRIM_WINDOW      = 20
+export CLOCK_TRIM_STEP        = 25
 export CLOCK_TRIM_BUFFER      = BUFx2_ASAP7_75t_L
+export CLOCK_SIZE_CELLS       = BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+                                BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CLOCK_LEAF_BUFFER      = BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_BUFFER     = BUFx4_ASAP7_75t_L
 
 # ============================================================================
 # Routing and final report
 # ============================================================================
+
+# Global routing takes the clock layers for the trunk only and routes the
+# leaf nets on M2 and M3, so the buffers above the latest leaves are sized
+# up again on routed parasitics, in the trees that CLOCK_ROUTED_TRIM_ROOTS
+# names
+export POST_GLOBAL_ROUTE_TCL  = $(PRX_SCRIPTS)/grt_post.tcl
 
 # Static IR drop is judged by the project's own scripts and by sign-off,
 # with the bumps as sources, not by the stock report

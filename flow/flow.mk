@@ -98,6 +98,9 @@ $(FLOW_STAMPS)/$(1)-cts.sha1: flow-always
 	$$(call flow_hash,$(FLOW_SCRIPTS)/cts_pre.tcl $(FLOW_SCRIPTS)/cts_post.tcl $(FLOW_SCRIPTS)/sram_clock.tcl \
 	  $(FLOW_SCRIPTS)/clock_balance.tcl)
 
+$(FLOW_STAMPS)/$(1)-grt.sha1: flow-always
+	$$(call flow_hash,$(FLOW_SCRIPTS)/grt_post.tcl $(FLOW_SCRIPTS)/clock_arrivals.tcl)
+
 $(FLOW_STAMPS)/$(1)-place-report.sha1: flow-always
 	$$(call flow_hash,$(FLOW_SCRIPTS)/place_report.tcl)
 
@@ -137,7 +140,7 @@ $(3)/3_place.odb: $(3)/3_3_place_gp.odb $(FLOW_STAMPS)/$(1)-detail-place.sha1
 $(3)/4_cts.odb: $(3)/3_place.odb $(FLOW_STAMPS)/$(1)-cts.sha1
 	$(2) do-4_1_cts do-4_cts
 
-$(3)/5_1_grt.odb: $(3)/4_cts.odb
+$(3)/5_1_grt.odb: $(3)/4_cts.odb $(FLOW_STAMPS)/$(1)-grt.sha1
 	$(2) do-5_1_grt
 
 $(3)/5_route.odb: $(3)/5_1_grt.odb

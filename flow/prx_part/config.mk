@@ -43,5 +43,7 @@ export SCAN_ENABLE         = part *scan_en_q*
 export SCAN_EXCLUDE        = *scan_en_q*
 export SCAN_MAP            = $(RESULTS_DIR)/scan_chains.json
 
-# Clock tree: one register tree from the clock port
-export CLOCK_TRIM_ROOTS    = clk
+# Clock tree: one register tree from the clock port, sized again after
+# global routing
+export CLOCK_TRIM_ROOTS         = clk
+export CLOCK_ROUTED_TRIM_ROOTS  = clk

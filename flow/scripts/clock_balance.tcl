@@ -261,6 +261,103 @@ proc clock_trim_tree { root window buffer_cell step prefix { rounds 8 } { parasi
     $prefix $count [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
+# Leaf buffers resized within cells, for steps finer than a delay buffer.
+# In late mode the leaves within margin of the latest register take their
+# fastest cell, a round at a time while the late mark falls. In fit mode
+# every leaf takes the cell that best places its registers in the window
+# below late. At SS the cells span about 13 ps at a leaf of ten registers,
+# and their order is not their drive: BUFx6f was the fastest, BUFx4 the
+# slowest.
+proc clock_trim_unit_times { registers } {
+  set times [lmap pin $registers { clock_trim_arrival $pin }]
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+proc clock_trim_size { root cells mode prefix { late "" } { window 0 } { margin 3.0 } { rounds 4 } } {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set resized 0
+  for { set round 0 } { $round < $rounds } { incr round } {
+    set values [lmap pin [clock_trim_sinks $root] { clock_trim_arrival $pin }]
+    set mark [tcl::mathfunc::max {*}$values]
+    if { $mode == "fit" && $late != "" } {
+      set mark $late
+    }
+    # A resized cell's nets, its input net among them, lose their estimated
+    # wire until the next estimate, which made every leaf look 13 ps early.
+    # So each leaf is timed with wires before any is resized, and the cells
+    # are compared on their difference from the original, timed bare.
+    set units {}
+    foreach unit [clock_trim_units $root] {
+      lassign $unit delay_pins registers kind
+      if { $kind == "leaf" } {
+        lappend units [list [file dirname [lindex $delay_pins 0]] $registers {*}[clock_trim_unit_times $registers]]
+      }
+    }
+    set changed 0
+    foreach unit $units {
+      lassign $unit name registers first_wired last_wired
+      set inst [$block findInst $name]
+      if { $mode == "late" && $last_wired < $mark - $margin } {
+        continue
+      }
+      set original [[$inst getMaster] getName]
+      set trials {}
+      foreach cell [concat [lsearch -all -inline -exact -not $cells $original] [list $original]] {
+        replace_cell $name $cell
+        lappend trials $cell [clock_trim_unit_times $registers]
+      }
+      lassign [dict get $trials $original] first_bare last_bare
+      set best $original
+      set best_cost ""
+      foreach {cell times} $trials {
+        lassign $times first last
+        set first [expr { $first - $first_bare + $first_wired }]
+        set last [expr { $last - $last_bare + $last_wired }]
+        if { $mode == "late" } {
+          set cost $last
+        } else {
+          set cost [expr { 1000.0 * max(0.0, $last - $mark) + max(0.0, $mark - $window - $first) }]
+        }
+        if { $best_cost == "" || $cost < $best_cost - 0.1 || ($cell == $original && $cost <= $best_cost + 0.1) } {
+          set best $cell
+          set best_cost $cost
+        }
+      }
+      if { $best != [[$inst getMaster] getName] } {
+        replace_cell $name $best
+      }
+      if { $best != $original } {
+        incr changed
+      }
+    }
+    incr resized $changed
+    estimate_parasitics -placement
+    set values [lmap pin [clock_trim_sinks $root] { clock_trim_arrival $pin }]
+    set new_mark [tcl::mathfunc::max {*}$values]
+    puts [format "Clock trim %s %s sizing round %d: %d leaves resized, registers at %.1f to %.1f ps" \
+      $prefix $mode $round $changed [tcl::mathfunc::min {*}$values] $new_mark]
+    if { $mode == "fit" || $changed == 0 || $new_mark > $mark - 0.5 } {
+      break
+    }
+  }
+  return $resized
+}
+
+# The units that hold the late mark, for the log
+proc clock_trim_late_units { root { count 5 } } {
+  set rows {}
+  foreach unit [clock_trim_units $root] {
+    lassign $unit delay_pins registers kind
+    lassign [clock_trim_unit_times $registers] first last
+    lappend rows [list $last $first $kind [llength $registers] [lindex $delay_pins 0]]
+  }
+  foreach row [lrange [lsort -real -decreasing -index 0 $rows] 0 [expr { $count - 1 }]] {
+    lassign $row last first kind size pin
+    puts [format "  late unit %-5s %4d registers %.1f to %.1f ps at %s" $kind $size $first $last $pin]
+  }
+}
+
 # Buffers at a root net, ahead of all its loads, until measure returns at
 # least target. Each stands a step beyond the last, toward the die's centre
 # line: placed on the driver, a chain of them piled within 2 um in R28, and

@@ -17,8 +17,31 @@ if { [env_var_exists_and_non_empty CLOCK_TRIM_CASE] } {
 foreach name $::env(CLOCK_TRIM_ROOTS) {
   set prefix clock_trim_[regsub -all {[^A-Za-z0-9]+} [string trim $name *] _]
   clock_trim_trunk_loads [clock_trim_root $name] $::env(CLOCK_LEAF_BUFFER) $prefix
-  clock_trim_tree [clock_trim_root $name] $::env(CLOCK_TRIM_WINDOW) $::env(CLOCK_TRIM_BUFFER) \
-    $::env(CLOCK_TRIM_STEP) $prefix
+}
+if { [env_var_exists_and_non_empty CLOCK_TRIM_CASE] } {
+  unset_case_analysis [get_ports $port]
+}
+
+# SRAMs on the register trees ahead of the trim, so that the trim times
+# their taps. Attached after it, they made the branches behind two weak
+# trim buffers 45 ps late.
+sram_clock_attach $::env(RESULTS_DIR)/sram_clocks.txt $::env(SRAM_CLOCK_EARLY)
+
+# Late leaves sized up, then early branches delayed and every leaf sized
+# into the window
+if { [env_var_exists_and_non_empty CLOCK_TRIM_CASE] } {
+  set_case_analysis $value [get_ports $port]
+}
+foreach name $::env(CLOCK_TRIM_ROOTS) {
+  set prefix clock_trim_[regsub -all {[^A-Za-z0-9]+} [string trim $name *] _]
+  set root [clock_trim_root $name]
+  clock_trim_late_units $root
+  clock_trim_size $root $::env(CLOCK_SIZE_CELLS) late $prefix
+  clock_trim_late_units $root
+  set late [tcl::mathfunc::max {*}[lmap pin [clock_trim_sinks $root] { clock_trim_arrival $pin }]]
+  clock_trim_tree $root $::env(CLOCK_TRIM_WINDOW) $::env(CLOCK_TRIM_BUFFER) $::env(CLOCK_TRIM_STEP) $prefix
+  clock_trim_size $root $::env(CLOCK_SIZE_CELLS) fit $prefix $late $::env(CLOCK_TRIM_WINDOW)
+  clock_trim_late_units $root
 }
 if { [env_var_exists_and_non_empty CLOCK_TRIM_CASE] } {
   unset_case_analysis [get_ports $port]
@@ -39,8 +62,8 @@ if { [env_var_exists_and_non_empty FORWARDED_CLOCK_PORT] } {
   unset_case_analysis [get_ports test_mode]
 }
 
-# SRAMs last, on taps of the finished trees
-sram_clock_attach $::env(RESULTS_DIR)/sram_clocks.txt $::env(SRAM_CLOCK_EARLY)
+# SRAMs brought back to their lead on the finished trees
+sram_clock_settle $::env(RESULTS_DIR)/sram_clocks.txt $::env(SRAM_CLOCK_EARLY) $::env(CLOCK_DELAY_BUFFER)
 
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_trees.odb
 

@@ -74,7 +74,9 @@ proc closest_tap { root x y target wire_ps_per_um offset } {
   set block [ord::get_db_block]
   set best ""
   dict for {buffer info} [clock_tree_buffers [$block findNet $root]] {
-    if { [string match sram_clock_buffer_* $buffer] } {
+    # The trim's delay and leaf buffers are weak: a BUFx2 that fed a tap
+    # 114 um away took 77 ps instead of 25 ps
+    if { [string match sram_clock_* $buffer] || [string match clock_trim_* $buffer] } {
       continue
     }
     set output [[$block findInst $buffer] findITerm Y]
@@ -102,10 +104,9 @@ proc closest_tap { root x y target wire_ps_per_um offset } {
 # clocked the grid banks up to 120 um away, late, and their inputs then
 # missed hold by 150 ps. The first estimate of the wire and buffer is rough,
 # so each tap is chosen again from the arrival measured on it.
-proc sram_clock_attach { list_file early { wire_ps_per_um 0.4 } { buffer_ps 25.0 } { rounds 3 } { tolerance 15.0 } } {
-  set block [ord::get_db_block]
+proc sram_clock_median { } {
   set arrivals {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if { [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] } {
       set clock_pin [$inst findITerm CLK]
       if { $clock_pin != "NULL" && [$clock_pin getNet] != "NULL" } {
@@ -114,7 +115,12 @@ proc sram_clock_attach { list_file early { wire_ps_per_um 0.4 } { buffer_ps 25.0
     }
   }
   set arrivals [lsort -real $arrivals]
-  set target [expr { [lindex $arrivals [expr { [llength $arrivals] / 2 }]] - $early }]
+  return [lindex $arrivals [expr { [llength $arrivals] / 2 }]]
+}
+
+proc sram_clock_attach { list_file early { wire_ps_per_um 0.4 } { buffer_ps 25.0 } { rounds 3 } { tolerance 15.0 } } {
+  set block [ord::get_db_block]
+  set target [expr { [sram_clock_median] - $early }]
 
   # First taps, chosen before any buffer goes in
   set stream [open $list_file r]
@@ -146,6 +152,15 @@ proc sram_clock_attach { list_file early { wire_ps_per_um 0.4 } { buffer_ps 25.0
     insert_buffer -load_pins [get_pins $inst_name/clk] -buffer_cell $::env(SRAM_CLOCK_BUFFER) \
       -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $y]] \
       -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
+
+    # A second buffer at the tap drives the wire out to the macro. Hung on
+    # the tap itself, up to 190 um of wire made the registers behind the
+    # tap 60 ps late, and the trim then had to delay the rest to meet them.
+    set buffer [clock_trim_driver [[[$block findInst $inst_name] findITerm clk] getNet]]
+    lassign [[$block findInst $tap] getLocation] tap_x tap_y
+    insert_buffer -load_pins [get_pins [$buffer getName]/A] -buffer_cell $::env(SRAM_CLOCK_BUFFER) \
+      -location [list [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y]] \
+      -buffer_name sram_clock_tap_$index -net_name sram_clock_tap_net_$index
     estimate_parasitics -placement
     incr index
   }
@@ -174,9 +189,11 @@ proc sram_clock_attach { list_file early { wire_ps_per_um 0.4 } { buffer_ps 25.0
         set offset [expr { $arrival - [pin_arrival $tap/Y] - $wire_ps_per_um * $distance }]
         lassign [closest_tap $root $bx $by $target $wire_ps_per_um $offset] new_tap new_net new_distance
         if { $new_tap != $tap } {
-          set input [[$block findInst $buffer] findITerm A]
+          set tap_buffer [clock_trim_driver [[[$block findInst $buffer] findITerm A] getNet]]
+          set input [$tap_buffer findITerm A]
           $input disconnect
           $input connect [$block findNet $new_net]
+          $tap_buffer setLocation {*}[[$block findInst $new_tap] getLocation]
           lset srams $index [list $inst_name $root $new_tap $new_net $new_distance $x $y]
           incr moved
         }
@@ -188,4 +205,34 @@ proc sram_clock_attach { list_file early { wire_ps_per_um 0.4 } { buffer_ps 25.0
     }
     estimate_parasitics -placement
   }
+}
+
+# After the trim, which only delays registers, the median has moved later.
+# An SRAM that is now too far ahead gets delay buffers between its own
+# buffer and the macro, which leaves the load on its tap as the trim saw it.
+# A buffer takes about 26 ps, so one is added only beyond the tolerance.
+proc sram_clock_settle { list_file early buffer_cell { tolerance 15.0 } { limit 6 } } {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set median [sram_clock_median]
+  set stream [open $list_file r]
+  while { [gets $stream line] >= 0 } {
+    set inst_name [lindex $line 0]
+    for { set count 0 } { $count < $limit } { incr count } {
+      set ahead [expr { $median - [pin_arrival $inst_name/clk] }]
+      if { $ahead <= $early + $tolerance } {
+        break
+      }
+      set driver [clock_trim_driver [[[$block findInst $inst_name] findITerm clk] getNet]]
+      set box [$driver getBBox]
+      insert_buffer -load_pins [get_pins $inst_name/clk] -buffer_cell $buffer_cell \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name sram_clock_delay_$count -net_name sram_clock_delayed_$count
+      estimate_parasitics -placement
+    }
+    set ahead [expr { $median - [pin_arrival $inst_name/clk] }]
+    puts [format "SRAM clock %s: %d delay buffers, %.1f ps ahead of the median register %.1f ps" \
+      $inst_name $count $ahead $median]
+  }
+  close $stream
 }
