@@ -267,14 +267,24 @@ $(eval $(call flow_level_stages,prx_top,$$(FLOW_TOP_ORFS),$(FLOW_TOP_RESULT),\
 # such as drc finds no stages below 6_1_fill there and rebuilds the level
 # from synthesis over the ECO's results.
 
+# The top's ECO also judges hold in the test modes, each in a session of its
+# own, repairs slew to 5% under the Liberty's 320 ps at SS, and repairs setup
+# to 35 ps, since the reroute cost 23 to 25 ps against the repair's own
+# timing in both rounds of R42
+FLOW_ECO_ARGS_prx_top = ECO_TEST_MODES='shift constraints/prx_top_shift.sdc \
+                          capture constraints/prx_top_capture.sdc' \
+                        ECO_SLEW_LIMIT='320 5' ECO_SETUP_MARGIN=35
+
 # $(1) level, $(2) ORFS command, $(3) base results folder, $(4) ECO results folder
 define flow_level_eco
 $(FLOW_STAMPS)/$(1)-eco.sha1: flow-always
 	$$(call flow_hash,$(FLOW_SCRIPTS)/eco.tcl)
+	$(if $(FLOW_ECO_ARGS_$(1)),@echo "$(FLOW_ECO_ARGS_$(1))" | sha1sum > $$@.args; \
+	  if ! cmp -s $$@.args $$@.settings; then mv $$@.args $$@.settings; touch $$@; else rm -f $$@.args; fi)
 
 $(4)/6_final.odb $(4)/6_final.gds &: $(3)/6_final.odb $(FLOW_STAMPS)/$(1)-eco.sha1
 	$(2) FLOW_VARIANT=eco ECO_BASE_VARIANT=base RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco run
+	  $(FLOW_ECO_ARGS_$(1)) RUN_LOG_NAME_STEM=6_0_eco run
 	$(2) FLOW_VARIANT=eco do-6_report do-gds
 
 $(FLOW_BUILD)/$(1)/eco/final_report.txt: $(4)/6_final.odb $(FLOW_STAMPS)/$(1)-final-report.sha1

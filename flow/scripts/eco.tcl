@@ -223,6 +223,182 @@ proc eco_fail { message } {
   error $message
 }
 
+# Drivers of nets whose slew comes within the margin of the limit are sized
+# up in their own family, a step at a time. Long broadcast nets to the
+# partitions (coef_data, in_tag) came out of routing up to 10% over the
+# limit at SS although repair_design had a 20% margin on estimated wires,
+# and repair_design itself cannot run here: it builds trees from the
+# incremental guides and stopped with RSZ-0074. The tighter limit is set
+# only in this session.
+proc eco_slew_candidates { master_name } {
+  if { ![regexp {^(.+)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $master_name -> family drive suffix vt] } {
+    return {}
+  }
+  set candidates {}
+  foreach cell [get_lib_cells */${family}x*_$vt] {
+    set name [get_name $cell]
+    if { ![regexp "^${family}x(\[0-9\]+)(f?)_$vt\$" $name -> size] || $size <= $drive } {
+      continue
+    }
+    set usable 1
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if { [string match $pattern $name] } {
+        set usable 0
+      }
+    }
+    if { $usable && [lsearch -exact -index 1 $candidates $name] < 0 } {
+      lappend candidates [list $size $name]
+    }
+  }
+  return [lmap item [lsort -integer -index 0 $candidates] { lindex $item 1 }]
+}
+
+proc eco_slew_repair { limit_ps margin_pct { rounds 1 } } {
+  set block [ord::get_db_block]
+  set_max_transition [expr { $limit_ps * (1.0 - $margin_pct / 100.0) }] [current_design]
+  set resized 0
+  for { set round 0 } { $round < $rounds } { incr round } {
+    set report_file $::env(OBJECTS_DIR)/eco_slew.rpt
+    report_check_types -max_slew -violators > $report_file
+    set stream [open $report_file]
+    set report [read $stream]
+    close $stream
+    set drivers {}
+    foreach line [split $report "\n"] {
+      if { ![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin_name] } {
+        continue
+      }
+      set pin [get_pins -quiet $pin_name]
+      if { $pin == "" } {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if { $net == "" } {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if { $inst != "NULL" && [lsearch -exact $drivers $inst] < 0 } {
+          lappend drivers $inst
+        }
+      }
+    }
+    set changed 0
+    foreach inst $drivers {
+      set name [$inst getName]
+      if { [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] } {
+        continue
+      }
+      set original [[$inst getMaster] getName]
+      set candidates [eco_slew_candidates $original]
+      if { [llength $candidates] == 0 } {
+        puts "ECO slew: $name ($original) has no stronger cell"
+        continue
+      }
+      replace_cell $name [lindex $candidates 0]
+      puts "ECO slew: $name $original to [lindex $candidates 0]"
+      incr changed
+    }
+    incr resized $changed
+    if { $changed == 0 } {
+      break
+    }
+  }
+  set_max_transition $limit_ps [current_design]
+  return $resized
+}
+
+# Hold in the test modes, judged in a session of its own for each mode and
+# corner. With both corners loaded, the shift clocks, which are divided from
+# tclk, take the slow corner's latency up to their divider at the fast
+# corner too: in R42 the flow's session read +10 ps of hold where sign-off's
+# shift mode missed by 3 ps (ahb_hwdata to u_regs at FF). The check runs
+# after the functional repair, on the extracted parasitics and estimates for
+# the nets that the repair made. ECO_TEST_MODES
+# lists mode and SDC pairs, the SDCs from the project's root. Returns
+# endpoint, slack and scene triples.
+proc eco_test_hold { round spef_file margin } {
+  if { ![env_var_exists_and_non_empty ECO_TEST_MODES] } {
+    return {}
+  }
+  set stem $::env(OBJECTS_DIR)/6_eco_test_$round
+  write_db $stem.odb
+  set found {}
+  foreach {mode sdc} $::env(ECO_TEST_MODES) {
+    set sdc [file join $::env(PRX_ROOT) $sdc]
+    foreach corner $::env(CORNERS) {
+      set libs [expr { $corner == "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES) }]
+      set report $stem.${mode}_$corner.rpt
+      set stream [open $stem.${mode}_$corner.tcl w]
+      puts $stream "foreach lib {$libs} { read_liberty \$lib }"
+      puts $stream "read_db $stem.odb"
+      puts $stream "set ::clock_tree_built 1"
+      puts $stream "read_sdc $sdc"
+      puts $stream "source \$::env(LAYER_PARASITICS_FILE)"
+      puts $stream "estimate_parasitics -placement"
+      puts $stream "read_spef $spef_file"
+      puts $stream "set_propagated_clock \[all_clocks\]"
+      puts $stream "report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin -format end > $report"
+      puts $stream "report_worst_slack -min -digits 1 >> $report"
+      close $stream
+      exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit $stem.${mode}_$corner.tcl \
+        > $stem.${mode}_$corner.log 2>@ stderr
+      set stream [open $report]
+      set text [read $stream]
+      close $stream
+      if { ![regexp {worst slack min (-?[0-9.]+)} $text -> worst] } {
+        error "test-mode hold report $report has no worst slack"
+      }
+      set line [format "Round %d %s %s hold %.1f ps" $round $mode $corner $worst]
+      puts $line
+      lappend ::summary $line
+      foreach row [split $text "\n"] {
+        if { [regexp {^(\S+)\s.*\s(-?[0-9.]+)\s+\((VIOLATED|MET)\)\s*$} $row -> pin slack] } {
+          lappend found [list $pin $slack ${mode}_$corner]
+        }
+      }
+    }
+  }
+  file delete $stem.odb
+  return $found
+}
+
+# Delay buffers ahead of the register inputs that the test modes miss, where
+# the functional setup slack can pay for them. A BUFx2 adds about 12 ps at
+# FF and 30 ps at SS.
+proc eco_test_hold_buffers { round endpoints margin { cell BUFx2_ASAP7_75t_R } { step_ps 12.0 } { setup_cost_ps 35.0 } } {
+  set worst [dict create]
+  foreach item $endpoints {
+    lassign $item pin slack scene
+    if { ![dict exists $worst $pin] || $slack < [dict get $worst $pin] } {
+      dict set worst $pin $slack
+    }
+  }
+  set count 0
+  dict for {pin_name slack} $worst {
+    set pin [get_pins -quiet $pin_name]
+    if { $pin == "" } {
+      puts "ECO test hold: $pin_name is not a cell pin, left for review"
+      continue
+    }
+    set buffers [expr { int(ceil(($margin - $slack) / $step_ps)) }]
+    set setup [get_property $pin slack_max]
+    if { $setup < $buffers * $setup_cost_ps + $::env(SETUP_SLACK_MARGIN) } {
+      puts [format "ECO test hold: %s needs %d buffers, functional setup slack %.1f ps too small" $pin_name $buffers $setup]
+      continue
+    }
+    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+    for { set index 0 } { $index < $buffers } { incr index } {
+      set name eco_test_hold_${round}_$count
+      insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name $name -net_name ${name}_net \
+        -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+      incr count
+    }
+    puts [format "ECO test hold: %s at %.1f ps, %d delay buffers" $pin_name $slack $buffers]
+  }
+  return $count
+}
+
 # Router arguments of the flow's detailed route step. The report keeps the
 # stage's name, since the final report counts violations from it.
 proc eco_route_args { } {
@@ -314,8 +490,25 @@ for { set round 1 } { $round <= $rounds } { incr round } {
 
   # Setup, then hold; the port buffers go in after repair because their
   # new nets have no parasitics until the round's extraction
+  if { [env_var_exists_and_non_empty ECO_SETUP_MARGIN] } {
+    set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+  }
   repair_timing_helper -setup
   repair_timing_helper -hold
+  set test_endpoints [eco_test_hold $round $spef_file $::env(HOLD_SLACK_MARGIN)]
+  set test_buffers 0
+  if { [llength $test_endpoints] > 0 } {
+    set test_buffers [eco_test_hold_buffers $round $test_endpoints $::env(HOLD_SLACK_MARGIN)]
+    set line "Round $round test-mode hold buffers $test_buffers"
+    puts $line
+    lappend ::summary $line
+  }
+  if { [env_var_exists_and_non_empty ECO_SLEW_LIMIT] } {
+    lassign $::env(ECO_SLEW_LIMIT) limit margin
+    set line "Round $round slew repair resized [eco_slew_repair $limit $margin] drivers"
+    puts $line
+    lappend ::summary $line
+  }
 
   # Only new cells and those resized to another footprint are legalized
   set held {}
@@ -415,7 +608,8 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   set lines [eco_figure_lines "Round $round after reroute (extracted)" $after]
   puts [join $lines "\n"]
   lappend ::summary {*}$lines
-  if { ![eco_violated $after] } {
+  # Buffers for the test modes are checked in the next round's sessions
+  if { ![eco_violated $after] && $test_buffers == 0 } {
     break
   }
 }
