@@ -71,6 +71,9 @@ export PART_CLOCK_INSERTION    = $(PART_VIEWS)/prx_part_clock_slow.txt
 export PART_CLOCK_BUFFER       = BUFx12_ASAP7_75t_L
 export CLOCK_BALANCE_TOLERANCE = 10
 
+# The late core leaves are sized again after global routing
+export CLOCK_ROUTED_TRIM_ROOTS = *u_clk_mux_core.u_cell
+
 # The clk port drives six multiplexers across the spine through a buffer of
 # its own. The forwarded shift clock lags the registers' mean by 60 ps at SS,
 # about 30 ps at FF, where the tap at the mean missed hold by 20.3 ps (R23).

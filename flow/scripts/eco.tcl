@@ -399,6 +399,107 @@ proc eco_test_hold_buffers { round endpoints margin { cell BUFx2_ASAP7_75t_R } {
   return $count
 }
 
+# Partition clock pins placed on the extracted parasitics so that each
+# partition's register window lies in the middle of the room that the top's
+# core registers leave, which keeps the flat skew to the wider of the two.
+# The tree step balances the pins against the core mean on estimated wires,
+# and after global routing they stood within 6 ps of it, yet routed and
+# extracted the partitions' registers came 24 to 66 ps after the core
+# registers at SS in R42, which set most of the 144.2 ps of flat skew. A
+# delay buffer of the chain next to the pin is taken out while that brings
+# the pin nearer, or one is added while the pin is more than half a step
+# early. The change is predicted from the removed buffer's own delay or the
+# step, and the next round measures it again on its extraction.
+proc eco_part_clock_chain { pin_iterm } {
+  set chain {}
+  set net [$pin_iterm getNet]
+  while { 1 } {
+    set driver [clock_trim_driver $net]
+    if { $driver == "NULL" || ![string match part_clock_*delay_* [$driver getName]] } {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc eco_part_clock_balance { round step buffer_cell } {
+  set block [ord::get_db_block]
+  set stream [open $::env(PART_CLOCK_INSERTION)]
+  set text [read $stream]
+  close $stream
+  if { ![regexp {min ([0-9.]+) max ([0-9.]+)} $text -> part_min part_max] } {
+    error "no register window in $::env(PART_CLOCK_INSERTION)"
+  }
+  set_case_analysis 0 [get_ports test_mode]
+  set core [lsort -real [lmap pin [clock_trim_sinks [clock_mux_root *u_clk_mux_core.u_cell]] { clock_trim_arrival $pin }]]
+  set target [expr { ([lindex $core 0] + [lindex $core end] - $part_min - $part_max) / 2.0 }]
+  set line [format "Round %d core registers %.1f to %.1f ps, partition registers %.1f to %.1f ps behind the pin, pin target %.1f ps" \
+    $round [lindex $core 0] [lindex $core end] $part_min $part_max $target]
+  puts $line
+  lappend ::summary $line
+  set changes 0
+  foreach iterm [part_clock_pins] {
+    set pin [clock_trim_pin_name $iterm]
+    set name [regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]
+    set first [expr { [clock_trim_arrival $pin] - $target }]
+    set offset $first
+
+    # Delays are read before any buffer goes
+    set taken {}
+    foreach buffer [eco_part_clock_chain $iterm] {
+      set delay [expr { [clock_trim_arrival [$buffer getName]/Y] - [clock_trim_arrival [$buffer getName]/A] }]
+      if { $offset <= $delay / 2.0 } {
+        break
+      }
+      set offset [expr { $offset - $delay }]
+      lappend taken $buffer
+    }
+    foreach buffer $taken {
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      foreach load [$output getITerms] {
+        if { [$load getInst] != $buffer } {
+          $load disconnect
+          $load connect $input
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+
+    # Made in the database, since insert_buffer stops with EST-0104 once
+    # the extracted parasitics are read
+    set added 0
+    while { [llength $taken] == 0 && $offset < -$step / 2.0 && $added < 4 } {
+      set net [$iterm getNet]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] \
+        eco_part_clock_${round}_${name}_$added]
+      set delayed [odb::dbNet_create $block eco_part_clock_${round}_${name}_net_$added]
+      $delayed setSigType CLOCK
+      $iterm disconnect
+      $iterm connect $delayed
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $delayed
+      $buffer setLocation {*}[[clock_trim_driver $net] getLocation]
+      $buffer setPlacementStatus PLACED
+      foreach supply {VDD VSS} {
+        [$buffer findITerm $supply] connect [$block findNet $supply]
+      }
+      set offset [expr { $offset + $step }]
+      incr added
+    }
+    set line [format "Round %d partition clock %s: %+.1f ps from its target, %d delay buffers removed, %d added, %+.1f ps predicted" \
+      $round $pin $first [llength $taken] $added $offset]
+    puts $line
+    lappend ::summary $line
+    incr changes [expr { [llength $taken] + $added }]
+  }
+  unset_case_analysis [get_ports test_mode]
+  return $changes
+}
+
 # Router arguments of the flow's detailed route step. The report keeps the
 # stage's name, since the final report counts violations from it.
 proc eco_route_args { } {
@@ -463,6 +564,10 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
+if { [env_var_exists_and_non_empty ECO_PART_CLOCK_STEP] } {
+  source $::env(PRX_SCRIPTS)/clock_balance.tcl
+}
+
 set spef_file $base_dir/6_final.spef
 set rounds [expr { [env_var_exists_and_non_empty ECO_ROUNDS] ? $::env(ECO_ROUNDS) : 2 }]
 set ::summary {}
@@ -490,6 +595,9 @@ for { set round 1 } { $round <= $rounds } { incr round } {
 
   # Setup, then hold; the port buffers go in after repair because their
   # new nets have no parasitics until the round's extraction
+  if { [env_var_exists_and_non_empty ECO_PART_CLOCK_STEP] } {
+    eco_part_clock_balance $round $::env(ECO_PART_CLOCK_STEP) $::env(CLOCK_DELAY_BUFFER)
+  }
   if { [env_var_exists_and_non_empty ECO_SETUP_MARGIN] } {
     set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
   }
