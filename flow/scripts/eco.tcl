@@ -522,8 +522,20 @@ proc eco_route_args { } {
 
 # An untouched net next to a changed cell can stop the router with DRT-1231
 # (a pin without access point). The named pins' nets lose their wires too,
-# and the router runs again.
-proc eco_detailed_route { block } {
+# and the router runs again. The stopped run leaves part of its wiring in
+# the database, which the next run took as fixed: in the partition's ECO
+# after R45 it stalled at 456 violations from its 4th iteration on. So every
+# net that the round reroutes loses its wires again before the next run.
+proc eco_destroy_wires { block names } {
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net != "NULL" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+proc eco_detailed_route { block rerouted } {
   for { set attempt 1 } { $attempt <= 3 } { incr attempt } {
     utl::teeStringBegin
     set failed [catch { detailed_route {*}[eco_route_args] } message]
@@ -541,13 +553,31 @@ proc eco_detailed_route { block } {
       } else {
         set net [[$block findITerm $pin] getNet]
       }
-      if { [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
+      if { [lsearch -exact $rerouted [$net getName]] < 0 } {
+        lappend rerouted [$net getName]
       }
       puts "ECO: pin $pin without access point, wires of [$net getName] removed"
     }
+    eco_destroy_wires $block $rerouted
   }
   eco_fail "detailed routing still finds pins without access point"
+}
+
+# Signal nets that the router's report names in a violation
+proc eco_drc_nets { drc_report } {
+  set names {}
+  set stream [open $drc_report]
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        if { $name ni {VDD VSS} && [lsearch -exact $names $name] < 0 } {
+          lappend names $name
+        }
+      }
+    }
+  }
+  close $stream
+  return $names
 }
 
 # ============================================================================
@@ -644,6 +674,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   # Cells changed, and the nets whose pins changed or moved
   lassign [eco_snapshot $block] new_cells new_nets
   set counts [dict create inserted 0 removed 0 resized 0 moved 0 nets 0]
+  set rerouted {}
   dict for {name cell} $new_cells {
     if { ![dict exists $old_cells $name] } {
       dict incr counts inserted
@@ -663,6 +694,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
       continue
     }
     dict incr counts nets
+    lappend rerouted $name
     set net [$block findNet $name]
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
@@ -677,12 +709,27 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   # A round that changed nothing ends the ECO without another detailed route
   set changed [expr { [tcl::mathop::+ {*}[dict values $counts]] > 0 }]
   if { $changed } {
-    eco_detailed_route $block
+    eco_detailed_route $block $rerouted
+
+    # Violations that the router leaves: the named signal nets lose their
+    # wires and are routed again
+    for { set retry 1 } { $retry <= 2 } { incr retry } {
+      set violations [eco_drc_count $::env(REPORTS_DIR)/5_route_drc.rpt]
+      if { $violations == 0 } {
+        break
+      }
+      set names [eco_drc_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
+      set line "Round $round router violations $violations, [llength $names] nets routed again"
+      puts $line
+      lappend ::summary $line
+      eco_destroy_wires $block $names
+      eco_detailed_route $block $names
+    }
     if { !$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
       set iterations 0
       while { [check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
         repair_antennas
-        eco_detailed_route $block
+        eco_detailed_route $block {}
         incr iterations
       }
     }
