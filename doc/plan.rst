@@ -421,24 +421,30 @@ registers.
 Each clock multiplexer is an inverter and an AO22 cell of the kit behind its
 wrapper, so that the tree scripts find it by name and no repair changes it.
 The tree builder makes one tree per multiplexer output (per clock port in the
-partition) from BUFx8 and BUFx12 cells on M5 and above. Three corrections
+partition) from BUFx8 and BUFx12 cells on M5 and above. Four corrections
 follow, each measured at the slow corner with OCV derates.
 
 1. Registers that share a trunk net with the tree's own buffers get a leaf
    buffer of their own, since a long trunk wire at a clock pin breaks the
    60 ps clock-pin slew limit at TT.
-2. Gated branches and leaves that arrive more than 40 ps ahead of the tree's
-   latest register get delay buffers at their input, one a
-   round. The window leaves half the 80 ps shift-group limit for the
-   difference between the estimated and the routed wires.
-3. The SRAM clock pins come off the tree before it is built and are driven
-   from taps of the finished register tree about 50 ps ahead of the median
-   register, each by a buffer of its own beside the macro (section 4). The
-   wire to a tap is only estimated at this point (in R14 a tap 162 um away
-   came 80 ps late once routed), so repair gives the SRAM inputs 40 ps of
-   hold uncertainty instead of 8 ps. The written SDC carries it through
+2. The SRAM clock pins come off the tree before it is built. Before the
+   trim, each is driven from a tap of the register tree about 50 ps ahead
+   of the median register, through a buffer at the tap and a buffer beside
+   the macro (section 4), so that the trim times the taps' load. After the
+   trim, which only delays registers, an SRAM that has fallen more than
+   15 ps further ahead gets delay buffers beside the macro. The wire to a
+   tap is only estimated at this point (in R14 a tap 162 um away came
+   80 ps late once routed), so repair gives the SRAM inputs 40 ps of hold
+   uncertainty instead of 8 ps. The written SDC carries it through
    routing, so the flow's own hold figures at SRAM inputs are 32 ps harder
    than sign-off's.
+3. The leaves within 3 ps of the latest register take their fastest
+   buffer, then gated branches and leaves that arrive more than 20 ps ahead
+   of the latest register get a BUFx2 (about 25 ps at SS) at their input,
+   one a round, and every leaf is then sized into the 20 ps window.
+4. After global routing, which keeps only the trunk on the clock layers,
+   the buffers above the latest leaves are sized up again on global-route
+   parasitics, and their cells are legalized and rerouted incrementally.
 
 At the top, the partition views count their own clock insertion into every
 arc, so before the tree each partition clock pin takes the view's mean
@@ -452,7 +458,16 @@ tree within 10 ps, by delay at the root of the core tree when the partitions
 are later and by delay ahead of a pin when they are earlier. In shift, group 4
 spans the core tree and the fabric tree, both fed by ``sclk4``, and the later
 of their means sets the other's root delay. Both balances are repeated once,
-since each only adds delay.
+since each only adds delay. At the top, the core tree's late leaves are also
+sized again after global routing (item 4).
+
+The balance at the tree holds on estimated wires only. After global routing
+R42's partition pins stood within 6 ps of the core mean, yet extracted they
+were 9 to 50 ps later than the point that centres each partition's register
+window in the core registers' window. So the top's ECO moves each pin to
+that point on the extracted parasitics, by taking out delay buffers of the
+pin's chain, each worth its own measured delay, or adding a BUFx4 (about
+28 ps at SS), and measures the result on the next extraction.
 
 The core skew limit of 100 ps holds over both levels, so it is shared. A
 partition's registers may spread over at most 45 ps at SS with extracted
@@ -480,8 +495,9 @@ net, and global routing puts the leaf nets below them on M2 and M3, where
 the trim assumed the M5 rate.
 Sizing the buffers above the latest leaves again on global-route
 parasitics brought the spread to 29.8 ps at SS and 20.5 ps at FF after
-global routing (R44), inside the partition's 45 ps share. The change is
-not yet routed in detail or in the flow.
+global routing (R44), inside the partition's 45 ps share. In the flow,
+routed and extracted, the spread is 32.0 ps at SS and 26.1 ps at FF, with
+a mean insertion of 390.1 ps at SS, against 86.6 ps in R42 (R45).
 
 7 Floorplan
 ===========
