@@ -1,0 +1,149 @@
+==================================================
+R45 Partition tree in the flow, and the top's ECO
+==================================================
+
+The tree of R44 went into the flow (commit 3fe8251 and later on the same
+line), and the partition was rebuilt on it by make in a build folder that
+held R42's stages. Synthesis was reused, since its inputs had not changed
+(the top's netlist came out identical to R42's, same SHA-1). The partition
+ran from floorplan through detailed routing at 8 threads, 10 for detailed
+routing. Make was restarted once at the start of detailed routing, after
+the top's settings changed. The top's new ECO steps were tried on R42's
+top databases at the same time, and are described in section 3.
+
+1 Partition tree, routed
+========================
+
+The trim lines of the tree step repeat R44's tree:
+
+::
+
+  Clock trim clock_trim_clk round 0: 6281 registers, 343.3 to 439.5 ps, late mark 439.5 ps, 8 s
+  Clock trim clock_trim_clk: 41 delay buffers, registers at 407.1 to 439.5 ps
+  Clock trim clock_trim_clk fit sizing round 0: 495 leaves resized, registers at 406.5 to 439.5 ps
+  SRAM clock u_grid1.u_macro: 0 delay buffers, 62.2 ps ahead of the median register 419.5 ps
+  Clock route trim clock_route_clk round 3: 3 of 7 late buffers resized, registers at 410.7 to 440.5 ps
+
+Global routing gave the same figures as R44 to the tenth of a ps, and
+the routed database was measured with ``flow/scripts/clock_arrivals.tcl``
+on its extracted SPEF, one corner a session:
+
+::
+
+  Clock arrivals 6_final, spef parasitics, slow, func: 6281 register clock pins, 0 untimed
+    spread         32.0 ps  (376.4 to 408.4)
+    1st to 99th    27.5 ps  (377.6 to 405.1)
+    mean          390.1 ps
+
+The following table gives spread, 1st to 99th percentile and mean
+insertion of the partition's registers in ps, SRAM clock pins left out.
+
+=======  ======  ===================  ===================  ===================
+Run      Corner  After the tree       After global route   Routed, extracted
+=======  ======  ===================  ===================  ===================
+R42      SS      n/a                  n/a                  86.6 (sign-off)
+R45      SS      33.0, estimated      29.8 / 19.2 / 428.0  32.0 / 27.5 / 390.1
+R45      FF      n/a                  20.5 / 16.9 / 238.0  26.1 / 20.7 / 219.4
+=======  ======  ===================  ===================  ===================
+
+The spread is inside the partition's 45 ps share at both corners, and
+under the 80 ps shift-group limit that groups 0 to 3 missed in R42 at
+91.7 ps. The routed base reads -7.0 ps of setup at SS (18 endpoints,
+TNS -19.0 ps), +10.6 ps of hold at SS and +2.4 ps at FF, with 76,011
+cells besides fill and taps and no router violation. In the SRAM delay
+step, the three buffers that R44 reported as one name are
+``sram_clock_delay_013369`` to ``_013371``: insert_buffer appends a serial
+number, so the names were unique.
+
+2 Partition ECO
+===============
+
+The ECO round repaired setup and hold as in R42, and inserted 168 cells
+(87 hold buffers), resized 14 and rerouted 341 nets. Detailed routing
+first stopped with DRT-1231 on a pin that the round had not touched, and
+the second run stalled:
+
+::
+
+  [ERROR DRT-1231] Pin u_interp.g_set\[4\].taps_q\[7\]$_DFF_P_/SE does not have access point
+  [INFO DRT-0199]   Number of violations = 1162.
+  [INFO DRT-0199]   Number of violations = 699.
+  [INFO DRT-0199]   Number of violations = 458.
+  [INFO DRT-0199]   Number of violations = 456.      (4th to 64th iteration)
+  ECO failed: detailed routing left 456 violations
+
+The 456 were 165 metal spacing, 142 shorts, 123 end-of-line keep-outs and
+26 others, on M1 to M6, spread over the whole block. Of the first 200,
+187 had no new cell within 0.3 um, and 117 of all involve a clock net
+(``cov_clk``, ``clknet_0_*``), mostly against the M1 rails. Two changes to
+the ECO script followed. After a stopped run, every net that the round
+reroutes loses its wires again, and nets that the report names in a
+leftover violation are routed again. The second change ran: the 297
+named nets were routed again from 2,029 violations and ended at the same
+456. Since the violations lie between nets that the round did not change,
+the partition's ECO now routes every signal net again on its guides, as
+the flow's own detailed route does (``ECO_FULL_REROUTE``).
+
+RESULT_OF_FULL_REROUTE
+
+3 Top ECO steps, tried on R42's top
+===================================
+
+Four steps were added to the ECO for the top, each from a miss of R42,
+and each tried on R42's top databases. Their routed effect is not yet
+measured, since the top has not been rebuilt on the new partition.
+
+Hold in the test modes. In the flow's session both corners are loaded,
+and the shift clocks, divided from ``tclk``, take the slow corner's
+latency up to their divider at the fast corner as well. On R42's final
+top that session read ``ahb_hwdata[19]`` to ``u_regs.profile_q[13]`` as
+met, while a session with the shift SDC and the FF views alone read
+-0.2 ps, and sign-off read -3.0 ps on its own extraction. Defining the
+test modes as extra scenes in one session stopped OpenROAD in
+``est::EstimateParasitics::setLayerRC`` (an assertion in
+``std::vector::operator[]``), so each mode and corner is judged in an
+OpenROAD session of its own after the functional repair, and the
+registers that miss get BUFx2 delay cells where their functional setup
+slack pays for them. On R42's base before repair these sessions read
+-14.4 ps (shift, FF), -17.2 ps (capture, FF), -8.7 ps (capture, SS) and
++2.6 ps (shift, SS).
+
+Setup margin. In both of R42's rounds repair reached +10 ps in its own
+timing and lost 23 to 25 ps at extraction, so the top's ECO repairs setup
+to 35 ps. On R42's base that repair reached +26.9 ps in its own timing,
+by 155 resized cells (139 of them Vt swaps) and 5 buffers.
+
+Slew. The 11 pins over 320 ps at SS drive the coefficient and tag buses
+to all four partitions. ``repair_design`` cannot run on the routed
+database (RSZ-0074 in a trial round), so each driver within 5% of the
+limit takes the next stronger cell of its family, a step a round. On R42's
+base that sized 136 inverters and buffers one step (INVx3 to INVx4 and
+so on).
+
+Partition clock pins. At global routing R42's partition pins stood +3.6
+and -5.9 ps from the core registers' mean (``u_part0``, ``u_part1``;
+the others were not measured), yet on the extracted final database
+the partitions' registers came 24 to 66 ps after the core registers. The
+ECO therefore places each pin on the extracted parasitics so that the
+partition's register window lies in the middle of the core registers'
+window:
+
+::
+
+  Round 1 core registers 643.8 to 717.9 ps, partition registers 317.9 to 409.6 ps behind the pin, pin target 317.1 ps
+  Round 1 partition clock u_part0/clk: +16.9 ps from its target, 0 delay buffers removed, 0 added, +16.9 ps predicted
+  Round 1 partition clock u_part1/clk: +50.3 ps from its target, 1 delay buffers removed, 0 added, +10.5 ps predicted
+
+The top's own window of 74.1 ps is set by the egress FIFO's gated
+branches (``g_entry[6]``, ``[9]`` and ``[30]``, 700 to 718 ps, against
+694 ps for the rest) and by leaves at the south end of the spine
+(644 ps). Its core tree's late leaves are now sized again after global
+routing, which on R42's global-routed top sized two of those branches'
+root buffers (BUFx8 to BUFx10).
+
+4 Open
+======
+
+The top was not rebuilt on the new partition, and no sign-off run was
+made on either level in this run. The flat skew, the shift-group skew
+and the top's setup, hold and slew stay as in R42 until it is.

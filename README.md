@@ -102,10 +102,22 @@ Open, each with its figure in `signoff/pending`: the top's setup at SS
 (-13.2 ps), its hold in shift and capture at FF (-3.0 ps) and its slew on
 11 pins (352.7 ps against 320 ps), all from the release run; the clock
 skew over both levels (144.2 ps at SS) and within shift groups 0 to 3
-(91.7 ps at SS), whose causes a per-branch report has traced (plan,
-section 6.5) and whose fix has reached 29.8 ps of partition spread at
-global routing but not detailed routing (R44); the size against the
-estimate; one equivalent mutant.
+(91.7 ps at SS); the size against the estimate; one equivalent mutant.
+
+## After release 1.0
+
+The flow on the main line has moved on from the release, and `make
+signoff` has not yet been run whole on it (run R45,
+`runs/r45_partition_tree_in_flow.rst`). The partition's clock tree now
+takes its SRAM taps before the trim, sizes its leaves into a 20 ps window
+and sizes the latest branches again after global routing (plan, section
+6.5). Routed and extracted, the partition's registers spread over 32.0 ps
+at SS and 26.1 ps at FF, against 86.6 ps in the release. The top's ECO
+gained four steps, each tried on the release's top databases but not yet
+run in the flow: it places the partitions' clock pins on extracted
+parasitics, judges hold in the shift and capture modes one corner a
+session, sizes the drivers of nets near the slew limit, and repairs setup
+with the 25 ps that the release's reroute cost as margin.
 
 The post-route ECO stage (`make prx_part-eco`, `make prx_top-eco`) repairs
 setup and hold on a routed database and reroutes the changed nets as the
