@@ -7,8 +7,8 @@ line), and the partition was rebuilt on it by make in a build folder that
 held R42's stages. Synthesis was reused, since its inputs had not changed
 (the top's netlist came out identical to R42's, same SHA-1). The partition
 ran from floorplan through detailed routing at 8 threads, 10 for detailed
-routing. Make was restarted once at the start of detailed routing, after
-the top's settings changed. The top's new ECO steps were tried on R42's
+routing. Make was restarted at the start of detailed routing, after the
+top's settings changed, and twice for the ECO changes of section 2. The top's new ECO steps were tried on R42's
 top databases at the same time, and are described in section 3.
 
 1 Partition tree, routed
@@ -84,7 +84,48 @@ named nets were routed again from 2,029 violations and ended at the same
 the partition's ECO now routes every signal net again on its guides, as
 the flow's own detailed route does (``ECO_FULL_REROUTE``).
 
-RESULT_OF_FULL_REROUTE
+With every signal net routed again, the router went from 22,351
+violations at its first iteration to none at its seventh, in about 45
+minutes at 8 threads:
+
+::
+
+  Round 1 every signal net routed again (77002 nets)
+  [INFO DRT-0199]   Number of violations = 22351.   (then 3368, 2232, 82, 7, 7, 0)
+  Round 1 router violations 0
+  Round 1 after reroute (extracted)
+    slow     setup        -2.2         -2.2
+    slow     hold         16.5          0.0
+    fast     hold          7.5          0.0
+
+The second round inserted 16 cells, resized 2 and routed every signal net
+again, to no violation, and the ECO passed in 111 minutes with a peak of
+29.8 GB:
+
+::
+
+  Round 2 after reroute (extracted)
+    slow     setup         7.8          0.0
+    slow     hold         16.0          0.0
+    fast     hold          7.5          0.0
+  ECO passed
+
+The following table gives the partition's figures before and after, at
+SS for setup and FF for hold, in the flow's extraction.
+
+=========================  =============  =============  =============
+Figure                     R42 ECO        R45 base       R45 ECO
+=========================  =============  =============  =============
+Register spread, SS        86.6 ps        32.0 ps        not measured
+Setup WNS                  +7.9 ps        -7.0 ps        +7.8 ps
+Hold WNS at FF             +8.8 ps        +2.4 ps        +7.5 ps
+Cells besides fill, taps   76,820         76,011         76,195
+ECO run time               29 min         n/a            111 min
+=========================  =============  =============  =============
+
+A full reroute costs about 45 minutes a round against about 20 for the
+changed nets alone. The spread of the ECO variant, which the top reads,
+was not measured separately.
 
 3 Top ECO steps, tried on R42's top
 ===================================
@@ -144,6 +185,11 @@ root buffers (BUFx8 to BUFx10).
 4 Open
 ======
 
-The top was not rebuilt on the new partition, and no sign-off run was
-made on either level in this run. The flat skew, the shift-group skew
-and the top's setup, hold and slew stay as in R42 until it is.
+The partition's sign-off run on the ECO variant had not ended when this
+record was written, and the top was not rebuilt on the new partition. The
+flat skew, the shift-group skew and the top's setup, hold and slew stay
+as in R42 until it is. Why the router stalled on the changed nets alone
+was not found. Most of the leftover violations lay between nets and pins
+that the round had not changed, so a difference between the base route's
+and the ECO route's view of the existing wiring is suspected but not
+shown.

@@ -57,6 +57,8 @@ R42    prx_part   3, 0de70b4    release, sign-off run  +7.9       0           +7
 R42    prx_top    3, 0de70b4    release, sign-off run  -13.2      -0.312      -3.0    0         0      44,825    ``r42_release_run.rst``
 R43    prx_part   3, b7f14b5    tree trials at GRT     +4.9       0           n/a     0         n/a    75,993    ``r43_partition_tree_trials.rst``
 R44    prx_part   3, b7f14b5    tree trial at GRT      +4.0       0           n/a     0         n/a    75,998    ``r44_partition_tree_routed_trim.rst``
+R45    prx_part   3, 3fe8251    GDS, base              -7.0       -0.019      +2.4    0         0      76,011    ``r45_partition_tree_in_flow.rst``
+R45    prx_part   3, 30859ea    ECO                    +7.8       0           +7.5    0         0      76,195    ``r45_partition_tree_in_flow.rst``
 =====  =========  ============  =====================  =========  ==========  ======  ========  =====  ========  ==========================================
 
 R03 and R04 ran on the working sources before the first commit of the

@@ -112,7 +112,10 @@ signoff` has not yet been run whole on it (run R45,
 takes its SRAM taps before the trim, sizes its leaves into a 20 ps window
 and sizes the latest branches again after global routing (plan, section
 6.5). Routed and extracted, the partition's registers spread over 32.0 ps
-at SS and 26.1 ps at FF, against 86.6 ps in the release. The top's ECO
+at SS and 26.1 ps at FF, against 86.6 ps in the release. Its ECO variant
+now routes every signal net again, since the router stalled at 456
+violations on the changed nets alone, and closes at +7.8 ps of setup and
++7.5 ps of hold in the flow's extraction. The top's ECO
 gained four steps, each tried on the release's top databases but not yet
 run in the flow: it places the partitions' clock pins on extracted
 parasitics, judges hold in the shift and capture modes one corner a
