@@ -268,13 +268,15 @@ $(eval $(call flow_level_stages,prx_top,$$(FLOW_TOP_ORFS),$(FLOW_TOP_RESULT),\
 # from synthesis over the ECO's results.
 
 # The partition's ECO routes every signal net again, since the router
-# stalled on its changed nets alone (R45). The top's ECO first brings the partitions' clock pins to the core
+# stalled on its changed nets alone, and sizes the drivers of nets near the
+# slew limit, which two buffered nets broke in R45's sign-off run. The
+# top's ECO first brings the partitions' clock pins to the core
 # registers' mean on extracted parasitics, a BUFx4 and its wire (about 28 ps
 # at SS) at a time. It also judges hold in the test modes, each in a session
 # of its own, repairs slew to 5% under the Liberty's 320 ps at SS, and
 # repairs setup to 35 ps, since the reroute cost 23 to 25 ps against the
 # repair's own timing in both rounds of R42.
-FLOW_ECO_ARGS_prx_part = ECO_FULL_REROUTE=1
+FLOW_ECO_ARGS_prx_part = ECO_FULL_REROUTE=1 ECO_SLEW_LIMIT='320 5'
 
 FLOW_ECO_ARGS_prx_top = ECO_PART_CLOCK_STEP=28 \
                         ECO_TEST_MODES='shift constraints/prx_top_shift.sdc \

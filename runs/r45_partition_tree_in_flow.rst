@@ -182,11 +182,50 @@ branches (``g_entry[6]``, ``[9]`` and ``[30]``, 700 to 718 ps, against
 routing, which on R42's global-routed top sized two of those branches'
 root buffers (BUFx8 to BUFx10).
 
+3 Partition sign-off run
+========================
+
+``signoff run signoff/prx_part.toml -j 6 --record`` ran on the ECO
+variant, from the make of this run, beside the top's placement and tree:
+
+::
+
+  SIGNOFF FAIL prx_part (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  slew/func/SS 21 pins over; worst _084394_/B2 0.3535 ns (at most 0.32), _084393_/A1 0.3535 ns (at most 0.32)
+  slew/func/FF 26 pins over; worst _084394_/B2 0.3826 ns (at most 0.32), _084393_/A1 0.3826 ns (at most 0.32)
+
+The pins over the limit are loads of two buffered nets, ``net13015``
+(``place13016``, BUFx10, 47 loads) and ``net13017`` (``place13018``,
+BUFx2, 16 loads), in every mode. The ECO step that sizes such drivers,
+written for the top, is now also given to the partition's ECO, which has
+not been run with it. Every other check passed. The following table gives
+the partition's recorded figures against R42's.
+
+==========================  ======================  ==========  ==========
+Figure                      Limit                   R42         R45
+==========================  ======================  ==========  ==========
+Clock skew (sign-off)       45 ps share (plan)      86.6 ps     32.4 ps
+Port skew                   sign-off rule           n/a         16.0 ps
+Clock-pin slew at TT        60 ps                   n/a         35.9 ps
+Setup WNS                   0                       +7.9 ps     +7.8 ps
+Hold WNS                    0                       +7.4 ps     +7.5 ps
+Static IR drop              0.4%                    n/a         0.221%
+Slew                        320 ps                  met         353.5 ps
+Die area                    36,600 um2              32,529.7    32,529.7
+==========================  ======================  ==========  ==========
+
+R42's column takes setup, hold and die area from ``runs/signoff.csv``
+and the skew from R42's record. The other R42 figures were not looked up.
+The run's ``--record`` rewrote five of the partition's rows in the
+checkout's ``runs/signoff.csv`` (setup, hold, cell area, power, wire
+length). That change was not committed, so the file keeps the release
+run's figures.
+
 4 Open
 ======
 
-The partition's sign-off run on the ECO variant had not ended when this
-record was written, and the top was not rebuilt on the new partition. The
+The partition's ECO variant fails the slew limit, and the top was not
+rebuilt on the new partition. The
 flat skew, the shift-group skew and the top's setup, hold and slew stay
 as in R42 until it is. Why the router stalled on the changed nets alone
 was not found. Most of the leftover violations lay between nets and pins

@@ -115,7 +115,11 @@ and sizes the latest branches again after global routing (plan, section
 at SS and 26.1 ps at FF, against 86.6 ps in the release. Its ECO variant
 now routes every signal net again, since the router stalled at 456
 violations on the changed nets alone, and closes at +7.8 ps of setup and
-+7.5 ps of hold in the flow's extraction. The top's ECO
++7.5 ps of hold in the flow's extraction. Its sign-off run on the main
+line passed 27 checks with 32.4 ps of clock skew and failed the slew limit
+on 21 pins of two buffered nets (353.5 ps against 320 ps at SS), so the
+partition on the main line is not signed off until its ECO, now given a
+driver-sizing step, runs again. The top's ECO
 gained four steps, each tried on the release's top databases but not yet
 run in the flow: it places the partitions' clock pins on extracted
 parasitics, judges hold in the shift and capture modes one corner a
