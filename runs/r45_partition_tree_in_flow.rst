@@ -182,7 +182,7 @@ branches (``g_entry[6]``, ``[9]`` and ``[30]``, 700 to 718 ps, against
 routing, which on R42's global-routed top sized two of those branches'
 root buffers (BUFx8 to BUFx10).
 
-3 Partition sign-off run
+4 Partition sign-off run
 ========================
 
 ``signoff run signoff/prx_part.toml -j 6 --record`` ran on the ECO
@@ -221,7 +221,7 @@ checkout's ``runs/signoff.csv`` (setup, hold, cell area, power, wire
 length). That change was not committed, so the file keeps the release
 run's figures.
 
-4 Open
+5 Open
 ======
 
 The partition's ECO variant fails the slew limit, and the top was not
