@@ -706,28 +706,29 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   lappend ::summary $line
   log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-  # With ECO_FULL_REROUTE every signal net loses its wires and is routed
-  # again on its guides, as in the flow's own detailed route. On the
-  # partition of R45 the router, given only the changed nets, stalled at
-  # 456 violations from its 4th iteration on, most of them between nets
-  # that the round had not touched, and routing those nets again ended at
-  # the same 456.
-  if { [env_var_exists_and_non_empty ECO_FULL_REROUTE] && $::env(ECO_FULL_REROUTE) } {
-    set rerouted {}
-    foreach net [$block getNets] {
-      if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
-        lappend rerouted [$net getName]
-      }
-    }
-    eco_destroy_wires $block $rerouted
-    set line "Round $round every signal net routed again ([llength $rerouted] nets)"
-    puts $line
-    lappend ::summary $line
-  }
-
   # A round that changed nothing ends the ECO without another detailed route
   set changed [expr { [tcl::mathop::+ {*}[dict values $counts]] > 0 }]
   if { $changed } {
+    # With ECO_FULL_REROUTE every signal net loses its wires and is routed
+    # again on its guides, as in the flow's own detailed route. It is done
+    # only in a round that changed something, since a round without changes
+    # routes nothing. On the partition of R45 the router, given only the
+    # changed nets, stalled at 456 violations from its 4th iteration on,
+    # most of them between nets that the round had not touched, and routing
+    # those nets again ended at the same 456.
+    if { [env_var_exists_and_non_empty ECO_FULL_REROUTE] && $::env(ECO_FULL_REROUTE) } {
+      set rerouted {}
+      foreach net [$block getNets] {
+        if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
+          lappend rerouted [$net getName]
+        }
+      }
+      eco_destroy_wires $block $rerouted
+      set line "Round $round every signal net routed again ([llength $rerouted] nets)"
+      puts $line
+      lappend ::summary $line
+    }
+
     eco_detailed_route $block $rerouted
 
     # Violations that the router leaves: the named signal nets lose their
