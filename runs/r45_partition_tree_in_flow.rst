@@ -224,6 +224,22 @@ run's figures.
 5 Open
 ======
 
+The top started on the new partition's views in the same make. Its tree
+step, with the 20 ps window, put 823 delay buffers into the core tree
+(463 in R42) and left its registers at 586.2 to 613.9 ps on estimated
+wires (543.0 to 590.5 ps in R42). Global routing then stopped in the stock
+repair step:
+
+::
+
+  repair_design -verbose -slew_margin 20
+  [ERROR EST-0104] inconsistent parasitics state
+  Error: global_route.tcl, 121 EST-0104
+
+The cause was not looked into. So the top on the main line does not yet
+build past global routing, and none of its new ECO steps has run in the
+flow.
+
 The partition's ECO variant fails the slew limit, and the top was not
 rebuilt on the new partition. The
 flat skew, the shift-group skew and the top's setup, hold and slew stay

@@ -119,7 +119,9 @@ violations on the changed nets alone, and closes at +7.8 ps of setup and
 line passed 27 checks with 32.4 ps of clock skew and failed the slew limit
 on 21 pins of two buffered nets (353.5 ps against 320 ps at SS), so the
 partition on the main line is not signed off until its ECO, now given a
-driver-sizing step, runs again. The top's ECO
+driver-sizing step, runs again. The top on the main line stops at global
+routing with EST-0104 in the stock repair step (R45), so it does not yet
+build past that stage. The top's ECO
 gained four steps, each tried on the release's top databases but not yet
 run in the flow: it places the partitions' clock pins on extracted
 parasitics, judges hold in the shift and capture modes one corner a
