@@ -223,6 +223,17 @@ proc eco_fail { message } {
   error $message
 }
 
+proc eco_pin_slew { pin } {
+  set worst 0.0
+  foreach property {slew_max_rise slew_max_fall} {
+    set slew [get_property $pin $property]
+    if { $slew != "" && $slew > $worst } {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
 # Drivers of nets whose slew comes within the margin of the limit are sized
 # up in their own family, a step at a time. Long broadcast nets to the
 # partitions (coef_data, in_tag) came out of routing up to 10% over the
@@ -277,6 +288,10 @@ proc eco_slew_repair { limit_ps margin_pct { rounds 1 } } {
         continue
       }
       foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        # A fast driver is left to the split
+        if { [eco_pin_slew $driver] <= $limit_ps * (1.0 - $margin_pct / 100.0) / 2.0 } {
+          continue
+        }
         set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
         if { $inst != "NULL" && [lsearch -exact $drivers $inst] < 0 } {
           lappend drivers $inst
@@ -306,6 +321,93 @@ proc eco_slew_repair { limit_ps margin_pct { rounds 1 } } {
   }
   set_max_transition $limit_ps [current_design]
   return $resized
+}
+
+# Long nets whose driver switches fast but whose far loads break the slew
+# limit get a buffer among those loads. Sizing the driver cannot mend them:
+# in R45's sign-off run place13016 (BUFx10) switched in 42 ps, and its loads
+# 100 um away over M2 and M3 saw 353 ps. The buffers are made in the
+# database because insert_buffer stops with EST-0104 once a SPEF is read,
+# and only once incremental routing watches the database, so that their
+# nets get guides.
+proc eco_slew_split { round limit_ps margin_pct buffer_cell } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  if { $master == "NULL" } {
+    error "ECO slew split: no cell $buffer_cell"
+  }
+  set threshold [expr { $limit_ps * (1.0 - $margin_pct / 100.0) }]
+  set_max_transition $threshold [current_design]
+  set report_file $::env(OBJECTS_DIR)/eco_slew_split_$round.rpt
+  report_check_types -max_slew -violators > $report_file
+  set_max_transition $limit_ps [current_design]
+  set stream [open $report_file]
+  set report [read $stream]
+  close $stream
+
+  set nets {}
+  foreach line [split $report "\n"] {
+    if { [regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin_name] } {
+      set pin [get_pins -quiet $pin_name]
+      if { $pin != "" } {
+        set net [get_nets -quiet -of_objects $pin]
+        if { $net != "" && [lsearch -exact $nets [get_full_name $net]] < 0 } {
+          lappend nets [get_full_name $net]
+        }
+      }
+    }
+  }
+
+  set count 0
+  foreach net_name $nets {
+    set net [get_nets $net_name]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $drivers] != 1 || [llength [get_ports -quiet -of_objects $net]] > 0 } {
+      continue
+    }
+    set driver_slew [eco_pin_slew $drivers]
+    if { $driver_slew > $threshold / 2.0 } {
+      continue
+    }
+
+    # The far loads, those past half way from the driver's slew to the limit
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set far {}
+    set x 0
+    set y 0
+    foreach pin $loads {
+      if { [eco_pin_slew $pin] > ($threshold + $driver_slew) / 2.0 } {
+        set iterm [sta::sta_to_db_pin $pin]
+        lappend far $iterm
+        lassign [$iterm getAvgXY] found load_x load_y
+        incr x $load_x
+        incr y $load_y
+      }
+    }
+    if { [llength $far] == 0 || [llength $far] == [llength $loads] } {
+      continue
+    }
+    set db_net [[lindex $far 0] getNet]
+    set name eco_slew_buffer_${round}_$count
+    set buffer [odb::dbInst_create $block $master $name]
+    set buffered [odb::dbNet_create $block eco_slew_net_${round}_$count]
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $db_net
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation [expr { $x / [llength $far] }] [expr { $y / [llength $far] }]
+    $buffer setPlacementStatus PLACED
+    foreach supply {VDD VSS} {
+      [$buffer findITerm $supply] connect [$block findNet $supply]
+    }
+    set_dont_touch [get_cells $name]
+    puts [format "ECO slew split: %s (driver %.1f ps), %d of %d loads behind %s" $net_name \
+      $driver_slew [llength $far] [llength $loads] $name]
+    incr count
+  }
+  return $count
 }
 
 # Hold in the test modes, judged in a session of its own for each mode and
@@ -664,6 +766,12 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   # buffer net of scan_in[3] in the ECO run after R35)
   if { $round == 1 } {
     eco_port_buffers
+  }
+  if { [env_var_exists_and_non_empty ECO_SLEW_LIMIT] } {
+    lassign $::env(ECO_SLEW_LIMIT) limit margin
+    set line "Round $round slew split [eco_slew_split $round $limit $margin $::env(ECO_SLEW_BUFFER)] nets"
+    puts $line
+    lappend ::summary $line
   }
   log_cmd detailed_placement
   foreach {inst status} $held {

@@ -71,3 +71,26 @@ foreach net $gated_nets {
   incr upsized
 }
 puts "Upsized $upsized drivers of gated clock nets"
+
+# The swaps leave their nets' placement parasitics stale, and the stock
+# repair after global routing then stops with EST-0104 (R45)
+if { $upsized > 0 } {
+  estimate_parasitics -placement
+}
+
+# The stock repair after global routing places its repeaters on the wires,
+# and those of the nets across the east channel can fall where its rows are
+# cut. The detailed placer moves a cell at most 500 sites and 100 rows, so
+# in R46 it could not place wire21029 (BUFx12f, on the 147 um net from
+# place11648 to output538), which needed 31.6 um to reach a row piece.
+# Every legalization in this stage may move a cell up to 100 um across and
+# 50 um up or down (the argument is in microns).
+if { [info commands ::prx_stock_detailed_placement] == "" } {
+  rename ::detailed_placement ::prx_stock_detailed_placement
+  proc ::detailed_placement { args } {
+    if { [lsearch -exact $args -max_displacement] < 0 } {
+      lappend args -max_displacement {100 50}
+    }
+    ::prx_stock_detailed_placement {*}$args
+  }
+}
