@@ -323,6 +323,16 @@ proc eco_slew_repair { limit_ps margin_pct { rounds 1 } } {
   return $resized
 }
 
+# A cell's origin, or a block pin's own location
+proc eco_load_location { iterm } {
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] isBlock] } {
+    lassign [$iterm getAvgXY] found x y
+    return [list $x $y]
+  }
+  return [$inst getLocation]
+}
+
 # Long nets whose driver switches fast but whose far loads break the slew
 # limit get a buffer among those loads. Sizing the driver cannot mend them:
 # in R45's sign-off run place13016 (BUFx10) switched in 42 ps, and its loads
@@ -379,13 +389,26 @@ proc eco_slew_split { round limit_ps margin_pct buffer_cell } {
       if { [eco_pin_slew $pin] > ($threshold + $driver_slew) / 2.0 } {
         set iterm [sta::sta_to_db_pin $pin]
         lappend far $iterm
-        lassign [$iterm getAvgXY] found load_x load_y
+        lassign [eco_load_location $iterm] load_x load_y
         incr x $load_x
         incr y $load_y
       }
     }
     if { [llength $far] == 0 || [llength $far] == [llength $loads] } {
       continue
+    }
+
+    # The buffer goes to the far load nearest their centroid, since the
+    # centroid itself may lie on a macro or in a channel without rows
+    set x [expr { $x / [llength $far] }]
+    set y [expr { $y / [llength $far] }]
+    set best ""
+    foreach iterm $far {
+      lassign [eco_load_location $iterm] load_x load_y
+      set distance [expr { abs($load_x - $x) + abs($load_y - $y) }]
+      if { $best == "" || $distance < [lindex $best 0] } {
+        set best [list $distance $load_x $load_y]
+      }
     }
     set db_net [[lindex $far 0] getNet]
     set name eco_slew_buffer_${round}_$count
@@ -397,7 +420,7 @@ proc eco_slew_split { round limit_ps margin_pct buffer_cell } {
     }
     [$buffer findITerm A] connect $db_net
     [$buffer findITerm Y] connect $buffered
-    $buffer setLocation [expr { $x / [llength $far] }] [expr { $y / [llength $far] }]
+    $buffer setLocation [lindex $best 1] [lindex $best 2]
     $buffer setPlacementStatus PLACED
     foreach supply {VDD VSS} {
       [$buffer findITerm $supply] connect [$block findNet $supply]
@@ -773,7 +796,9 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     puts $line
     lappend ::summary $line
   }
-  log_cmd detailed_placement
+  # The top's channel rows are cut into short pieces, and a new cell may
+  # stand more than the placer's default 27 um from the nearest free site
+  log_cmd detailed_placement -max_displacement {100 50}
   foreach {inst status} $held {
     $inst setPlacementStatus $status
   }
