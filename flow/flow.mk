@@ -280,7 +280,7 @@ $(eval $(call flow_level_stages,prx_top,$$(FLOW_TOP_ORFS),$(FLOW_TOP_RESULT),\
 # repair's own timing in both rounds of R42.
 FLOW_ECO_ARGS_prx_part = ECO_FULL_REROUTE=1 ECO_SLEW_LIMIT='320 5' ECO_SLEW_BUFFER=BUFx4f_ASAP7_75t_R
 
-FLOW_ECO_ARGS_prx_top = ECO_PART_CLOCK_STEP=28 \
+FLOW_ECO_ARGS_prx_top = ECO_LEVEL_TCL=prx_top_eco.tcl ECO_PART_CLOCK_STEP=28 \
                         ECO_TEST_MODES='shift constraints/prx_top_shift.sdc \
                           capture constraints/prx_top_capture.sdc' \
                         ECO_SLEW_LIMIT='320 5' ECO_SLEW_BUFFER=BUFx4f_ASAP7_75t_R \
@@ -289,7 +289,7 @@ FLOW_ECO_ARGS_prx_top = ECO_PART_CLOCK_STEP=28 \
 # $(1) level, $(2) ORFS command, $(3) base results folder, $(4) ECO results folder
 define flow_level_eco
 $(FLOW_STAMPS)/$(1)-eco.sha1: flow-always
-	$$(call flow_hash,$(FLOW_SCRIPTS)/eco.tcl)
+	$$(call flow_hash,$(FLOW_SCRIPTS)/eco.tcl $(wildcard $(FLOW_SCRIPTS)/$(1)_eco.tcl))
 	$(if $(FLOW_ECO_ARGS_$(1)),@echo "$(FLOW_ECO_ARGS_$(1))" | sha1sum > $$@.args; \
 	  if ! cmp -s $$@.args $$@.settings; then mv $$@.args $$@.settings; touch $$@; else rm -f $$@.args; fi)
 

@@ -1,0 +1,206 @@
+# ============================================================================
+# prx_top_eco.tcl : ECO steps of the top
+# ============================================================================
+
+source $::env(PRX_SCRIPTS)/clock_balance.tcl
+
+# Hold in the test modes, judged in a session of its own for each mode and
+# corner. With both corners loaded, the shift clocks, which are divided from
+# tclk, take the slow corner's latency up to their divider at the fast
+# corner too: in R42 the flow's session read +10 ps of hold where sign-off's
+# shift mode missed by 3 ps (ahb_hwdata to u_regs at FF). The check runs
+# after the functional repair, on the extracted parasitics and estimates for
+# the nets that the repair made. ECO_TEST_MODES
+# lists mode and SDC pairs, the SDCs from the project's root. Returns
+# endpoint, slack and scene triples.
+proc eco_test_hold { round spef_file margin } {
+  set stem $::env(OBJECTS_DIR)/6_eco_test_$round
+  write_db $stem.odb
+  set found {}
+  foreach {mode sdc} $::env(ECO_TEST_MODES) {
+    set sdc [file join $::env(PRX_ROOT) $sdc]
+    foreach corner $::env(CORNERS) {
+      set libs [expr { $corner == "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES) }]
+      set report $stem.${mode}_$corner.rpt
+      set stream [open $stem.${mode}_$corner.tcl w]
+      puts $stream "foreach lib {$libs} { read_liberty \$lib }"
+      puts $stream "read_db $stem.odb"
+      puts $stream "set ::clock_tree_built 1"
+      puts $stream "read_sdc $sdc"
+      puts $stream "source \$::env(LAYER_PARASITICS_FILE)"
+      puts $stream "estimate_parasitics -placement"
+      puts $stream "read_spef $spef_file"
+      puts $stream "set_propagated_clock \[all_clocks\]"
+      puts $stream "report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin -format end > $report"
+      puts $stream "report_worst_slack -min -digits 1 >> $report"
+      close $stream
+      exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit $stem.${mode}_$corner.tcl \
+        > $stem.${mode}_$corner.log 2>@ stderr
+      set stream [open $report]
+      set text [read $stream]
+      close $stream
+      if { ![regexp {worst slack min (-?[0-9.]+)} $text -> worst] } {
+        error "test-mode hold report $report has no worst slack"
+      }
+      set line [format "Round %d %s %s hold %.1f ps" $round $mode $corner $worst]
+      puts $line
+      lappend ::summary $line
+      foreach row [split $text "\n"] {
+        if { [regexp {^(\S+)\s.*\s(-?[0-9.]+)\s+\((VIOLATED|MET)\)\s*$} $row -> pin slack] } {
+          lappend found [list $pin $slack ${mode}_$corner]
+        }
+      }
+    }
+  }
+  file delete $stem.odb
+  return $found
+}
+
+# Delay buffers ahead of the register inputs that the test modes miss, where
+# the functional setup slack can pay for them. A BUFx2 adds about 12 ps at
+# FF and 30 ps at SS.
+proc eco_test_hold_buffers { round endpoints margin { cell BUFx2_ASAP7_75t_R } { step_ps 12.0 } { setup_cost_ps 35.0 } } {
+  set worst [dict create]
+  foreach item $endpoints {
+    lassign $item pin slack scene
+    if { ![dict exists $worst $pin] || $slack < [dict get $worst $pin] } {
+      dict set worst $pin $slack
+    }
+  }
+  set count 0
+  dict for {pin_name slack} $worst {
+    set pin [get_pins -quiet $pin_name]
+    if { $pin == "" } {
+      puts "ECO test hold: $pin_name is not a cell pin, left for review"
+      continue
+    }
+    set buffers [expr { int(ceil(($margin - $slack) / $step_ps)) }]
+    set setup [get_property $pin slack_max]
+    if { $setup < $buffers * $setup_cost_ps + $::env(SETUP_SLACK_MARGIN) } {
+      puts [format "ECO test hold: %s needs %d buffers, functional setup slack %.1f ps too small" $pin_name $buffers $setup]
+      continue
+    }
+    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+    for { set index 0 } { $index < $buffers } { incr index } {
+      set name eco_test_hold_${round}_$count
+      insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name $name -net_name ${name}_net \
+        -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+      incr count
+    }
+    puts [format "ECO test hold: %s at %.1f ps, %d delay buffers" $pin_name $slack $buffers]
+  }
+  return $count
+}
+
+# Partition clock pins placed on the extracted parasitics so that each
+# partition's register window lies in the middle of the room that the top's
+# core registers leave, which keeps the flat skew to the wider of the two.
+# The tree step balances the pins against the core mean on estimated wires,
+# and after global routing they stood within 6 ps of it, yet routed and
+# extracted the partitions' registers came 24 to 66 ps after the core
+# registers at SS in R42, which set most of the 144.2 ps of flat skew. A
+# delay buffer of the chain next to the pin is taken out while that brings
+# the pin nearer, or one is added while the pin is more than half a step
+# early. The change is predicted from the removed buffer's own delay or the
+# step, and the next round measures it again on its extraction.
+proc eco_part_clock_chain { pin_iterm } {
+  set chain {}
+  set net [$pin_iterm getNet]
+  while { 1 } {
+    set driver [clock_trim_driver $net]
+    if { $driver == "NULL" || ![string match part_clock_*delay_* [$driver getName]] } {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc eco_part_clock_balance { round step buffer_cell spef_file } {
+  set block [ord::get_db_block]
+  set stream [open $::env(PART_CLOCK_INSERTION)]
+  set text [read $stream]
+  close $stream
+  if { ![regexp {min ([0-9.]+) max ([0-9.]+)} $text -> part_min part_max] } {
+    error "no register window in $::env(PART_CLOCK_INSERTION)"
+  }
+  set_case_analysis 0 [get_ports test_mode]
+  set core [lsort -real [lmap pin [clock_trim_sinks [clock_mux_root *u_clk_mux_core.u_cell]] { clock_trim_arrival $pin }]]
+  set target [expr { ([lindex $core 0] + [lindex $core end] - $part_min - $part_max) / 2.0 }]
+  set line [format "Round %d core registers %.1f to %.1f ps, partition registers %.1f to %.1f ps behind the pin, pin target %.1f ps" \
+    $round [lindex $core 0] [lindex $core end] $part_min $part_max $target]
+  puts $line
+  lappend ::summary $line
+  set changes 0
+  foreach iterm [part_clock_pins] {
+    set pin [clock_trim_pin_name $iterm]
+    set name [regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]
+    set first [expr { [clock_trim_arrival $pin] - $target }]
+    set offset $first
+
+    # Delays are read before any buffer goes
+    set taken {}
+    foreach buffer [eco_part_clock_chain $iterm] {
+      set delay [expr { [clock_trim_arrival [$buffer getName]/Y] - [clock_trim_arrival [$buffer getName]/A] }]
+      if { $offset <= $delay / 2.0 } {
+        break
+      }
+      set offset [expr { $offset - $delay }]
+      lappend taken $buffer
+    }
+    foreach buffer $taken {
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      foreach load [$output getITerms] {
+        if { [$load getInst] != $buffer } {
+          $load disconnect
+          $load connect $input
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+
+    # Made in the database, since insert_buffer stops with EST-0104 once
+    # the extracted parasitics are read
+    set added 0
+    while { [llength $taken] == 0 && $offset < -$step / 2.0 && $added < 4 } {
+      set net [$iterm getNet]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] \
+        eco_part_clock_${round}_${name}_$added]
+      set delayed [odb::dbNet_create $block eco_part_clock_${round}_${name}_net_$added]
+      $delayed setSigType CLOCK
+      $iterm disconnect
+      $iterm connect $delayed
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $delayed
+      $buffer setLocation {*}[[clock_trim_driver $net] getLocation]
+      $buffer setPlacementStatus PLACED
+      foreach supply {VDD VSS} {
+        [$buffer findITerm $supply] connect [$block findNet $supply]
+      }
+      set offset [expr { $offset + $step }]
+      incr added
+    }
+    set line [format "Round %d partition clock %s: %+.1f ps from its target, %d delay buffers removed, %d added, %+.1f ps predicted" \
+      $round $pin $first [llength $taken] $added $offset]
+    puts $line
+    lappend ::summary $line
+    incr changes [expr { [llength $taken] + $added }]
+  }
+  unset_case_analysis [get_ports test_mode]
+
+  # Buffers taken out or made in the database mark their nets' parasitics
+  # invalid, and repair_timing refuses to start on such a set (EST-0104, R46
+  # trial on R42's top). Only the placement estimate clears it, so the
+  # round's parasitics are set up again after one. The changed clock nets
+  # are judged on their extraction again after the reroute.
+  if { $changes > 0 } {
+    log_cmd estimate_parasitics -placement
+    log_cmd estimate_parasitics -global_routing
+    eco_read_spef $spef_file
+  }
+  return $changes
+}
+
