@@ -567,9 +567,9 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   }
   repair_timing_helper -setup
   repair_timing_helper -hold
+  set test_buffers 0
   if { [env_var_exists_and_non_empty ECO_TEST_MODES] } {
     set test_endpoints [eco_test_hold $round $spef_file $::env(HOLD_SLACK_MARGIN)]
-    set test_buffers 0
     if { [llength $test_endpoints] > 0 } {
       set test_buffers [eco_test_hold_buffers $round $test_endpoints $::env(HOLD_SLACK_MARGIN)]
     }
