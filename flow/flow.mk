@@ -273,19 +273,23 @@ $(eval $(call flow_level_stages,prx_top,$$(FLOW_TOP_ORFS),$(FLOW_TOP_RESULT),\
 # near the slew limit, and split long nets whose far loads break it while
 # their driver switches fast, as net13015 did in R45's sign-off run. Slew
 # is repaired to 12% under the Liberty's 320 ps, since sign-off's FF
-# extraction read such loads 12% over the flow's (_082529_/A1 of R45, 305.6
-# ps in the flow, 343.1 ps at FF). The top's ECO first brings the
+# extraction read such loads up to 12% over the flow's (_082529_/A1 of R45, 305.6
+# ps in the flow, 343.1 ps at FF). A split buffer is a BUFx12f, since a
+# BUFx4f behind 87 loads took 138 ps and left the partition's mbist path at
+# -3.3 ps (R46), and the partition gets a third round for what the second
+# round's splits cost. The top's ECO first brings the
 # partitions' clock pins to the core registers' mean on extracted
 # parasitics, a BUFx4 and its wire (about 28 ps at SS) at a time. It also
 # judges hold in the test modes, each in a session of its own, and repairs
 # setup to 35 ps, since the reroute cost 23 to 25 ps against the repair's
 # own timing in both rounds of R42.
-FLOW_ECO_ARGS_prx_part = ECO_FULL_REROUTE=1 ECO_SLEW_LIMIT='320 12' ECO_SLEW_BUFFER=BUFx4f_ASAP7_75t_R
+FLOW_ECO_ARGS_prx_part = ECO_FULL_REROUTE=1 ECO_ROUNDS=3 ECO_SLEW_LIMIT='320 12' \
+                         ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_L
 
 FLOW_ECO_ARGS_prx_top = ECO_LEVEL_TCL=prx_top_eco.tcl ECO_PART_CLOCK_STEP=28 \
                         ECO_TEST_MODES='shift constraints/prx_top_shift.sdc \
                           capture constraints/prx_top_capture.sdc' \
-                        ECO_SLEW_LIMIT='320 12' ECO_SLEW_BUFFER=BUFx4f_ASAP7_75t_R \
+                        ECO_SLEW_LIMIT='320 12' ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_L \
                         ECO_SETUP_MARGIN=35
 
 # $(1) level, $(2) ORFS command, $(3) base results folder, $(4) ECO results folder

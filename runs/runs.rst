@@ -59,6 +59,8 @@ R43    prx_part   3, b7f14b5    tree trials at GRT     +4.9       0           n/
 R44    prx_part   3, b7f14b5    tree trial at GRT      +4.0       0           n/a     0         n/a    75,998    ``r44_partition_tree_routed_trim.rst``
 R45    prx_part   3, 3fe8251    GDS, base              -7.0       -0.019      +2.4    0         0      76,011    ``r45_partition_tree_in_flow.rst``
 R45    prx_part   3, 30859ea    ECO                    +7.8       0           +7.5    0         0      76,195    ``r45_partition_tree_in_flow.rst``
+R46    prx_top    3, d378650    global routing         +10.4      0           +8.9    0         n/a    n/a       ``r46_top_grt_slew_split.rst``
+R46    prx_part   3, 8c79f80    ECO, sign-off run      -3.3       -0.003      +7.7    0         0      76,199    ``r46_top_grt_slew_split.rst``
 =====  =========  ============  =====================  =========  ==========  ======  ========  =====  ========  ==========================================
 
 R03 and R04 ran on the working sources before the first commit of the

@@ -107,26 +107,28 @@ skew over both levels (144.2 ps at SS) and within shift groups 0 to 3
 ## After release 1.0
 
 The flow on the main line has moved on from the release, and `make
-signoff` has not yet been run whole on it (run R45,
-`runs/r45_partition_tree_in_flow.rst`). The partition's clock tree now
+signoff` has not yet been run whole on it. The partition's clock tree
 takes its SRAM taps before the trim, sizes its leaves into a 20 ps window
 and sizes the latest branches again after global routing (plan, section
-6.5). Routed and extracted, the partition's registers spread over 32.0 ps
-at SS and 26.1 ps at FF, against 86.6 ps in the release. Its ECO variant
-now routes every signal net again, since the router stalled at 456
-violations on the changed nets alone, and closes at +7.8 ps of setup and
-+7.5 ps of hold in the flow's extraction. Its sign-off run on the main
-line passed 27 checks with 32.4 ps of clock skew and failed the slew limit
-on 21 pins of two buffered nets (353.5 ps against 320 ps at SS), so the
-partition on the main line is not signed off until its ECO, now given a
-driver-sizing step, runs again. The top on the main line stops at global
-routing with EST-0104 in the stock repair step (R45), so it does not yet
-build past that stage. The top's ECO
-gained four steps, each tried on the release's top databases but not yet
-run in the flow: it places the partitions' clock pins on extracted
-parasitics, judges hold in the shift and capture modes one corner a
-session, sizes the drivers of nets near the slew limit, and repairs setup
-with the 25 ps that the release's reroute cost as margin.
+6.5); routed and extracted, its registers spread over 32.0 ps at SS and
+26.1 ps at FF, against 86.6 ps in the release (R45,
+`runs/r45_partition_tree_in_flow.rst`). The partition's ECO routes every
+signal net again, and now also buffers the far loads of long nets whose
+driver switches fast. In its sign-off run on the main line (R46,
+`runs/r46_top_grt_slew_split.rst`) every slew limit passed, and one mbist
+path missed setup by 3.3 ps at SS behind such a buffer, a BUFx4f with 87
+loads. The split buffer is now a BUFx12f and the partition's ECO may take
+a third round, which has not run, so the partition on the main line is
+not signed off.
+
+The top on the main line passes global routing since R46, which found
+why it stopped in R45 (a database swap that left the estimator's state
+inconsistent, then a repeater in the east channel out of the placer's
+reach). The top's ECO steps (partition clock pins on extracted
+parasitics, hold in the shift and capture modes one corner a session,
+slew sizing and splits, setup repair with 35 ps of margin) ran in the
+flow's script on the release's top as far as legalization. The top has
+not yet been routed on the new partition.
 
 The post-route ECO stage (`make prx_part-eco`, `make prx_top-eco`) repairs
 setup and hold on a routed database and reroutes the changed nets as the
