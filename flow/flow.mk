@@ -273,8 +273,8 @@ $(eval $(call flow_level_stages,prx_top,$$(FLOW_TOP_ORFS),$(FLOW_TOP_RESULT),\
 # near the slew limit, and split long nets whose far loads break it while
 # their driver switches fast, as net13015 did in R45's sign-off run. Slew
 # is repaired to 12% under the Liberty's 320 ps, since sign-off's FF
-# extraction read such loads up to 12% over the flow's (_082529_/A1 of R45, 305.6
-# ps in the flow, 343.1 ps at FF). A split buffer is a BUFx12f, since a
+# extraction read one such load 12% over the flow's (_082529_/A1 of R45, 305.6
+# ps in the flow, 343.1 ps at FF); the top takes the same margin untried. A split buffer is a BUFx12f, since a
 # BUFx4f behind 87 loads took 138 ps and left the partition's mbist path at
 # -3.3 ps (R46), and the partition gets a third round for what the second
 # round's splits cost. The top's ECO first brings the

@@ -55,6 +55,7 @@ reach of 100 um across and 50 um up or down. The stage then passed:
   worst slack max 10.4
   worst slack min 8.9
 
+The hold figure is the worst over both corners of the flow's session.
 This global route used R45's partition views. Total overflow was 0.
 
 2 Top ECO steps in the flow's script
@@ -211,7 +212,7 @@ Slew, worst load            320 ps                  353.5 ps    met
 Setup WNS at SS             0                       +7.8 ps     -3.3 ps
 Hold WNS at FF              0                       +7.5 ps     +7.7 ps
 Cells besides fill, taps    n/a                     76,195      76,199
-Power at TT                 n/a                     50.66 mW    50.66 mW
+Power (sign-off figure)     n/a                     50.66 mW    50.66 mW
 ==========================  ======================  ==========  ==========
 
 The run's ``--record`` rewrote the partition's rows in the checkout's
