@@ -114,12 +114,13 @@ and sizes the latest branches again after global routing (plan, section
 26.1 ps at FF, against 86.6 ps in the release (R45,
 `runs/r45_partition_tree_in_flow.rst`). The partition's ECO routes every
 signal net again, and now also buffers the far loads of long nets whose
-driver switches fast. In its sign-off run on the main line (R46,
-`runs/r46_top_grt_slew_split.rst`) every slew limit passed, and one mbist
-path missed setup by 3.3 ps at SS behind such a buffer, a BUFx4f with 87
-loads. The split buffer is now a BUFx12f and the partition's ECO may take
-a third round, which has not run, so the partition on the main line is
-not signed off.
+driver switches fast, with a BUFx12f. On the main line the partition is
+signed off again: its ECO met timing in one round, and the sign-off run
+on it gave `SIGNOFF PASS prx_part: 28 passed`, with setup +0.4 ps at SS,
+hold +7.8 ps at FF and the worst slew 308.7 ps against 320 ps (R47,
+`runs/r47_partition_signoff_top_eco.rst`). The ECO's rounds end on
+timing alone and do not judge slew after the reroute; the sign-off run
+judged it.
 
 The top on the main line passes global routing since R46, which found
 why it stopped in R45 (a database swap that left the estimator's state
@@ -127,8 +128,10 @@ inconsistent, then a repeater in the east channel out of the placer's
 reach). The top's ECO steps (partition clock pins on extracted
 parasitics, hold in the shift and capture modes one corner a session,
 slew sizing and splits, setup repair with 35 ps of margin) ran in the
-flow's script on the release's top as far as legalization. The top has
-not yet been routed on the new partition.
+flow's script on the release's top as far as legalization. The top is
+now routed on R47's partition with no router violation; its ECO variant
+on that partition has not been run to its end, so the top on the main
+line has no sign-off run (R47, section 3).
 
 The post-route ECO stage (`make prx_part-eco`, `make prx_top-eco`) repairs
 setup and hold on a routed database and reroutes the changed nets as the
