@@ -268,8 +268,10 @@ $(eval $(call flow_level_stages,prx_top,$$(FLOW_TOP_ORFS),$(FLOW_TOP_RESULT),\
 # such as drc finds no stages below 6_1_fill there and rebuilds the level
 # from synthesis over the ECO's results.
 
-# The partition's ECO routes every signal net again, since the router
-# stalled on its changed nets alone. Both levels size the drivers of nets
+# Both levels' ECOs route every signal net again, since the router stalled
+# on the changed nets alone: the partition at 456 violations after R45, the
+# top at 509 and then 659 violations in the spine (R47), each unchanged for
+# over 50 iterations after its 4th. Both levels size the drivers of nets
 # near the slew limit, and split long nets whose far loads break it while
 # their driver switches fast, as net13015 did in R45's sign-off run. Slew
 # is repaired to 12% under the Liberty's 320 ps, since sign-off's FF
@@ -286,7 +288,7 @@ $(eval $(call flow_level_stages,prx_top,$$(FLOW_TOP_ORFS),$(FLOW_TOP_RESULT),\
 FLOW_ECO_ARGS_prx_part = ECO_FULL_REROUTE=1 ECO_ROUNDS=3 ECO_SLEW_LIMIT='320 12' \
                          ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_L
 
-FLOW_ECO_ARGS_prx_top = ECO_LEVEL_TCL=prx_top_eco.tcl ECO_PART_CLOCK_STEP=28 \
+FLOW_ECO_ARGS_prx_top = ECO_LEVEL_TCL=prx_top_eco.tcl ECO_PART_CLOCK_STEP=28 ECO_FULL_REROUTE=1 \
                         ECO_TEST_MODES='shift constraints/prx_top_shift.sdc \
                           capture constraints/prx_top_capture.sdc' \
                         ECO_SLEW_LIMIT='320 12' ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_L \

@@ -147,3 +147,43 @@ round stopped once on a pin without an access point
 (``u_solver.mean[37]$_DFFE_PP_/SE``, DRT-1231); the script removed that
 net's wires and routed again, and the router then left 509 violations,
 whose 402 nets the script routed again.
+The router did not converge:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 9384.
+  [INFO DRT-0199]   Number of violations = 1057.
+  [INFO DRT-0199]   Number of violations = 890.
+  [INFO DRT-0199]   Number of violations = 518.
+  [INFO DRT-0199]   Number of violations = 509.
+  ... (509 in every later iteration)
+  Round 1 router violations 509, 402 nets routed again
+  ECO: pin u_egress.g_entry\[5\].tag_q\[3\]$_DFF_P_/SI without access point, wires of net16666 removed
+  Round 1 router violations 659, 425 nets routed again
+
+The second retry started from 3,470 violations and was stopped, since it
+followed the same pattern and the script fails a round with any
+violation left. In the router's report after the first retry, 236 of the
+659 are metal spacing, 179 shorts (99 of them against VDD, 75 against
+VSS) and 136 end-of-line keep-outs, 297 on M2 and 163 on M3. They lie
+between x = 180 and 240 um, in the spine, where the round put most of
+its 1,168 new cells: the test-mode delay cells of the AHB, through-bus
+and ingress registers and the 336 hold buffers. It is the stall that the
+partition's ECO met after R45 (456 violations, unchanged from the 4th
+iteration), which routing every signal net again cured there. The top's
+ECO now does the same (``ECO_FULL_REROUTE=1``), at the cost of a whole
+detailed route per round (35 minutes for the base). That run was started
+on the same base and had not ended when this record was written.
+
+4 Open
+======
+
+- The top's ECO with every net routed again, its final report and the
+  top's sign-off run on R47's partition.
+- The 814 test-mode delay cells of the first round. The capture mode
+  times every functional input against ``sclk4`` at its registers' mean
+  arrival with a minimum delay of 0 ps, so each input register that
+  the tree clocks late needs delay. A tree that clocks the input
+  registers at or before that mean would need none; that has not been
+  tried. Their share of the top's cell area has not been measured.
+- The ECO's rounds end without judging slew after the reroute.
