@@ -173,13 +173,45 @@ partition's ECO met after R45 (456 violations, unchanged from the 4th
 iteration), which routing every signal net again cured there. The top's
 ECO now does the same (``ECO_FULL_REROUTE=1``), at the cost of a whole
 detailed route per round (35 minutes for the base). That run was started
-on the same base and had not ended when this record was written.
+on the same base. Its first round made the same changes as before, and
+routing every signal net again ended with no violation:
+
+::
+
+  Round 1 every signal net routed again (45557 nets)
+  Round 1 router violations 0
+  Round 1 after reroute (extracted)
+    corner   check      wns_ps       tns_ps
+    slow     setup       -22.1       -652.6
+    slow     hold          7.2          0.0
+    fast     setup       108.0          0.0
+    fast     hold          5.7          0.0
+
+Hold now passes at both corners in the flow's session, and the test
+modes in round 2's own sessions read shift +18.6 ps (SS) and +3.7 ps
+(FF), capture +11.4 ps (SS) and +4.3 ps (FF) before their 10 new delay
+cells. Setup does not close. Its repair ended both rounds short of zero
+on its own timing, not only after the reroute:
+
+::
+
+  final |  0 | 247 | 12 | 2 | 41 | +0.0% | -19.580 | -25904.8 | -590.2 | 82 | u_egress.m_axis_tdata\[28\]$_SDFFCE_PP0P_/D   (round 1)
+  final |  0 |  36 |  4 | 1 | 32 | +0.0% | -16.836 | -25866.4 | -479.2 | 82 | u_egress.m_axis_tdata\[28\]$_SDFFCE_PP0P_/D   (round 2)
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+
+The worst endpoint is the egress output register ``m_axis_tdata[28]``,
+with 82 endpoints missing in the repair's view. The path itself has not
+been read yet. Round 2 was routing when this record was written, so the
+ECO variant's final figures and the top's sign-off run are not in it.
 
 4 Open
 ======
 
 - The top's ECO with every net routed again, its final report and the
-  top's sign-off run on R47's partition.
+  top's sign-off run on R47's partition. Setup stays at -22.1 ps at SS
+  after its first round, and the repair cannot close it: the egress
+  output path ending at ``u_egress.m_axis_tdata[28]`` is to be read and
+  fixed at its cause.
 - The 814 test-mode delay cells of the first round. The capture mode
   times every functional input against ``sclk4`` at its registers' mean
   arrival with a minimum delay of 0 ps, so each input register that
