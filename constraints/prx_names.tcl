@@ -25,3 +25,12 @@ proc prx_pins {names} {
 proc prx_scan_enables {} {
     return [get_pins -quiet -hierarchical */SE]
 }
+
+# The SE pins of the scan flip-flops alone. OpenSTA passes no clock edge
+# through a clock gate whose SE is held at 1, so shift leaves the gates' SE
+# pins free and the registers behind them are timed as on silicon.
+proc prx_scan_flop_enables {} {
+    set flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" *]
+    if {![llength $flops]} { return {} }
+    return [get_pins -quiet -of_objects $flops -filter "lib_pin_name == SE"]
+}

@@ -29,11 +29,9 @@ set_clock_uncertainty -hold    8 [get_clocks sclk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports mbist_mode]
 
-# The retimed scan enable is low in the capture cycle. The value is set on
-# the SE pins that it drives, so the paths from scan_en into the enable
-# register stay timed.
-set scan_enables [prx_scan_enables]
-if {[llength $scan_enables]} { set_case_analysis 0 $scan_enables }
+# The retimed scan enable falls ahead of the capture cycle and is left
+# free, so that its switch at every SE pin is timed on the group clocks. The
+# shift paths through SI are then timed here as well.
 
 source $constraints/prx_part_common.sdc
 source $constraints/prx_part_test.sdc

@@ -29,10 +29,10 @@ set_clock_uncertainty -hold    8 [get_clocks sclk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports mbist_mode]
 
-# The retimed scan enable is high for the whole shift. The value is set on
-# the SE pins that it drives, so the paths from scan_en into the enable
-# register stay timed.
-set scan_enables [prx_scan_enables]
+# The retimed scan enable is high for the whole shift. The value is
+# set on the flip-flops' SE pins that it drives, so the paths from scan_en
+# into the enable register stay timed and the clock gates pass the clock.
+set scan_enables [prx_scan_flop_enables]
 if {[llength $scan_enables]} { set_case_analysis 1 $scan_enables }
 
 source $constraints/prx_part_common.sdc

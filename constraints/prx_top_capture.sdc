@@ -19,11 +19,9 @@ source $constraints/prx_top_clocks.sdc
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports mbist_mode]
 
-# The retimed scan enables of group 4 are low in the capture cycle. The
-# value is set on the SE pins that they drive, so the paths from scan_en into
-# the enable registers stay timed.
-set scan_enables [prx_scan_enables]
-if {[llength $scan_enables]} { set_case_analysis 0 $scan_enables }
+# The retimed scan enables of group 4 fall ahead of the capture cycle and are
+# left free, so that their switch at every SE pin is timed on the group
+# clocks. The shift paths through SI are then timed here as well.
 
 source $constraints/prx_top_ports.sdc
 source $constraints/prx_top_test.sdc

@@ -19,10 +19,10 @@ source $constraints/prx_top_clocks.sdc
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports mbist_mode]
 
-# The retimed scan enables of group 4 are high for the whole shift. The
-# value is set on the SE pins that they drive, so the paths from scan_en into
-# the enable registers stay timed.
-set scan_enables [prx_scan_enables]
+# The retimed scan enables of group 4 are high for the whole shift. The value
+# is set on the flip-flops' SE pins that they drive, so the paths from scan_en
+# into the enable registers stay timed and the clock gates pass the clock.
+set scan_enables [prx_scan_flop_enables]
 if {[llength $scan_enables]} { set_case_analysis 1 $scan_enables }
 
 source $constraints/prx_top_ports.sdc
