@@ -177,6 +177,10 @@ COV_SHIFT is ``CFG_SLOT.COV_SHIFT`` (10 after reset), taken into the sector-slot
 context at its PILOT period start. Re S_ab = rIa rIb +
 rQa rQb and Im S_ab = rQa rIb - rIa rQb.
 
+COV_SHIFT should be the smallest value that keeps every C_aa below 2^15 at
+the largest residual power expected, since a saturated C gives wrong weights
+and a larger shift rounds the noise floor away.
+
 3.3 Weight solve
 ----------------
 
@@ -187,31 +191,53 @@ as written, in this order.
 
 1. Normalize A. Let dmax = max(C_00 .. C_33). nA = 14 if dmax <= 0, else
    nA = max(0, 15 - blen(dmax)). Every element of the upper triangle is
-   A_ij = sat(C_ij * 2^nA, 20), and then A_ii = A_ii + 16 (Im A_ii = 0).
+   A_ij = sat(C_ij * 2^nA, 20), and then A_ii = A_ii + 2^(nA+2) (Im A_ii = 0).
 2. Normalize h. Let hmax be the largest magnitude of I or Q of the four components.
    nh = 14 if hmax = 0, else nh = min(14, max(0, 15 - blen(hmax))).
-   b0_a = sat(h_a * 2^nh, 16), and b_a = b0_a.
+   b0_a = sat(h_a * 2^nh, 16), and b_a = rsh(b0_a, 5).
 3. Eliminate, for j = 0 to 3: piv = max(Re A_jj, 1), (q_j, n_j) = recip(piv),
    P_j = (q_j, n_j). For each i = j+1 to 3:
 
-   * f = sat(rsh(conj(A_ji) * q_j, n_j), 24)
+   * f = sat(rsh(conj(A_ji) * q_j, n_j), 26)
    * for k = i to 3: A_ik = sat(A_ik - rsh(f * A_jk, 16), 20); then Im A_ii = 0
    * b_i = sat(b_i - rsh(f * b_j, 16), 20)
 
    Here A_ji (j < i) is an upper-triangle element, and A_jk is too, since
    k >= i > j.
 4. Back-substitute, for i = 3 down to 0: s = b_i, then for k = i+1 to 3,
-   s = sat(s - rsh(A_ik * u_k, 16), 26); u_i = sat(rsh(s * q_i, n_i), 24).
+   s = sat(s - rsh(A_ik * u_k, 16), 30); u_i = sat(rsh(s * q_i, n_i), 30).
 5. Gain: g = sum over a of (Re b0_a Re u_a + Im b0_a Im u_a); g = max(g, 1).
 6. Weights: (qg, ng) = recip(g) and e = ng - 10. For each antenna,
    W_a = sat(rsh(u_a * qg, e), 14) for e > 0, and sat(u_a * qg * 2^(-e), 14)
    otherwise. The weight exponent is E = nh.
-7. SINR: with COV_SHIFT of the sector-slot, s = 12 + 2 nh + COV_SHIFT - nA
-   and V = floor(12 g / 2^s) for s >= 0, or 12 g * 2^(-s) otherwise. V is the
-   SINR per resource element in sixteenths, since C holds the 12-tone sum
-   scaled by 2^-COV_SHIFT. The 12-bit code is SINR = V for V < 256.
-   Otherwise x = blen(V) - 8 and SINR = 256 x + floor(V / 2^x), or 4095 for
-   x > 15. The code is monotonic and covers 0 to 57 dB.
+7. SINR: with COV_SHIFT of the sector-slot, t = 10 + 2 nh + COV_SHIFT - nA
+   and V = floor(21 g / 2^t) for t >= 0, or 21 g * 2^(-t) otherwise. V is
+   the SINR per resource element in sixteenths. The 12-bit code is SINR = V
+   for V < 256. Otherwise x = blen(V) - 8 and SINR = 256 x + floor(V / 2^x),
+   or 4095 for x > 15. The code is monotonic and covers 0 to 57 dB.
+
+The diagonal loading of step 1 is four LSBs of C. Rounding C can move an
+eigenvalue by at most 2.62 LSBs (half an LSB on each real value of a row),
+so A stays positive definite with its smallest eigenvalue at least
+1.38 * 2^nA, whatever COV_SHIFT is. From that bound, |f| < 2^24,
+|b_i| < 2^19, |s| < 2^28, |u| < 2^28 and g < 2^44 for every C and h, so the
+saturations of steps 3 and 4 fix register widths and never act. The shift
+of b by 5 bits keeps b within 20 bits; u and g keep its scale, and W does
+not depend on it.
+
+The factor 21 of step 7 makes V estimate the SINR of the equalized elements
+rather than h^H R^-1 h. The residuals r of section 3.2 carry only
+part of each tone's noise (2/3 for the 3-tap averaging profile), and the
+inverse of a covariance summed from 12 correlated residuals of four antennas
+reads high by about 5 dB more. With the factor 12 in its place, V read 6.3
+to 6.9 dB above -20 log10(EVM) of the equalized elements in the reference
+model at 100 to 200 LSB of noise per axis, with the averaging profile;
+21/8 = 12 * 10^(-0.66) takes the mean offset to within 1 dB there. A
+profile that keeps more of the noise in its residuals reads lower. A
+profile without smoothing leaves no residual, so C = 0 and V then reads the
+bound that the loading sets. Where the noise is only a few LSBs of C
+(COV_SHIFT set for a strong interferer) the loading dominates those
+directions of A and V reads low.
 
 An erased PRB is not solved, and its weight word keeps its old value.
 

@@ -252,7 +252,7 @@ def solve(C, h, cov_shift, trace=None):
     n_a = 14 if dmax <= 0 else max(0, 15 - blen(dmax))
     A = [[None] * 4 for _ in range(4)]
     for i in range(4):
-        A[i][i] = (sat_t(C[i] * (1 << n_a), 20, "A") + 16, 0)
+        A[i][i] = (sat_t(C[i] * (1 << n_a), 20, "A") + (1 << (n_a + 2)), 0)
     for p, (i, k) in enumerate(PAIRS):
         A[i][k] = (sat_t(C[4 + 2 * p] * (1 << n_a), 20, "A"),
                    sat_t(C[5 + 2 * p] * (1 << n_a), 20, "A"))
@@ -261,7 +261,7 @@ def solve(C, h, cov_shift, trace=None):
     h_max = max(max(abs(hi), abs(hq)) for hi, hq in h)
     n_h = 14 if h_max == 0 else min(14, max(0, 15 - blen(h_max)))
     b0 = [(sat_t(hi * (1 << n_h), 16, "b0"), sat_t(hq * (1 << n_h), 16, "b0")) for hi, hq in h]
-    b = list(b0)
+    b = [(rsh(bi, 5), rsh(bq, 5)) for bi, bq in b0]
 
     # eliminate
     recips = []
@@ -271,7 +271,7 @@ def solve(C, h, cov_shift, trace=None):
         recips.append((q_j, n_j))
         for i in range(j + 1, 4):
             a_re, a_im = A[j][i]
-            f = (sat_t(rsh(a_re * q_j, n_j), 24, "f"), sat_t(rsh(-a_im * q_j, n_j), 24, "f"))
+            f = (sat_t(rsh(a_re * q_j, n_j), 26, "f"), sat_t(rsh(-a_im * q_j, n_j), 26, "f"))
             for k in range(i, 4):
                 p_re, p_im = cmul(f, A[j][k])
                 A[i][k] = (sat_t(A[i][k][0] - rsh(p_re, 16), 20, "A"),
@@ -286,10 +286,10 @@ def solve(C, h, cov_shift, trace=None):
         s_re, s_im = b[i]
         for k in range(i + 1, 4):
             p_re, p_im = cmul(A[i][k], u[k])
-            s_re = sat_t(s_re - rsh(p_re, 16), 26, "s")
-            s_im = sat_t(s_im - rsh(p_im, 16), 26, "s")
+            s_re = sat_t(s_re - rsh(p_re, 16), 30, "s")
+            s_im = sat_t(s_im - rsh(p_im, 16), 30, "s")
         q_i, n_i = recips[i]
-        u[i] = (sat_t(rsh(s_re * q_i, n_i), 24, "u"), sat_t(rsh(s_im * q_i, n_i), 24, "u"))
+        u[i] = (sat_t(rsh(s_re * q_i, n_i), 30, "u"), sat_t(rsh(s_im * q_i, n_i), 30, "u"))
 
     # gain
     g = sum(b0[a][0] * u[a][0] + b0[a][1] * u[a][1] for a in range(4))
@@ -306,7 +306,7 @@ def solve(C, h, cov_shift, trace=None):
             W.append((sat_t(u_re * q_g * (1 << -e), 14, "W"), sat_t(u_im * q_g * (1 << -e), 14, "W")))
 
     # SINR
-    sinr = sinr_code(12 * g, 12 + 2 * n_h + cov_shift - n_a)
+    sinr = sinr_code(21 * g, 10 + 2 * n_h + cov_shift - n_a)
     if trace is not None:
         for key in hits:
             trace[key] = trace.get(key, 0) + 1

@@ -23,11 +23,9 @@ SOLVE_TOLERANCE = 0.01
 # ----------------------------------------------------------------------------
 def float_weights(C, h):
     """Unbiased MMSE-IRC weights and h^H C^-1 h in floating point."""
-    dmax = max(C[0:4])
-    n_a = 14 if dmax <= 0 else max(0, 15 - dmax.bit_length())
     A = np.zeros((4, 4), dtype=complex)
     for a in range(4):
-        A[a, a] = C[a] + 16.0 / 2 ** n_a
+        A[a, a] = C[a] + 4.0
     for p, (i, k) in enumerate(pm.PAIRS):
         A[i, k] = C[4 + 2 * p] + 1j * C[5 + 2 * p]
         A[k, i] = np.conj(A[i, k])
@@ -59,7 +57,7 @@ def solve_error(C, h, h_reference=None):
     W, E, sinr = pm.solve(C, h, 0)
     w, gain = float_weights(C, h if h_reference is None else h_reference)
     fixed = np.array([complex(i, q) for i, q in W]) / 2.0 ** (26 - E)
-    return np.linalg.norm(fixed - w) / np.linalg.norm(w), sinr_value(sinr), 16 * 12 * gain
+    return np.linalg.norm(fixed - w) / np.linalg.norm(w), sinr_value(sinr), 16 * 21 / 8 * gain
 
 
 def sinr_value(code):
