@@ -219,11 +219,11 @@ as written, in this order.
 The diagonal loading of step 1 is four LSBs of C. Rounding C can move an
 eigenvalue by at most 2.62 LSBs (half an LSB on each real value of a row),
 so A stays positive definite with its smallest eigenvalue at least
-1.38 * 2^nA, whatever COV_SHIFT is. From that bound, |f| < 2^24,
-|b_i| < 2^19, |s| < 2^28, |u| < 2^28 and g < 2^44 for every C and h, so the
-saturations of steps 3 and 4 fix register widths and never act. The shift
-of b by 5 bits keeps b within 20 bits; u and g keep its scale, and W does
-not depend on it.
+1.38 * 2^nA, whatever COV_SHIFT is. From that bound the magnitudes of f,
+b_i, s and u stay below 2^24, 2^19, 2^28 and 2^28, and g below 2^44, for
+every C and h, so the saturations of steps 3 and 4 set register widths and
+never act. The shift of b by 5 bits keeps b within 20 bits. u and g carry
+the same scale, so W does not depend on it.
 
 The factor 21 of step 7 makes V estimate the SINR of the equalized elements
 rather than h^H R^-1 h. The residuals r of section 3.2 carry only
