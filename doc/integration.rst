@@ -322,11 +322,11 @@ complete, tables included.
 
 The block has 16 chains of SDFH scan flip-flops, a cell with a QN output
 only, so every flip-flop inverts the shifted bit. Chain i starts at
-``scan_in[i]``, runs through 388 or 389 top flip-flops (group 4), enters
+``scan_in[i]``, runs through a segment of top flip-flops (group 4), enters
 partition ``u_part`` i/4 at its ``scan_in[i mod 4]``, runs through that
-partition's chain of 1,570 flip-flops (group i/4) and leaves at
-``scan_out[i]``. Chain 0 has 1,958 flip-flops and the others 1,959, and
-all 16 shift with the stagger on the final netlists (R28). The map of
+partition's chain (group i/4) and leaves at ``scan_out[i]``. The lengths
+are given in the design specification, section 9, and all 16 chains shift
+with the stagger on the final netlists. The map of
 every chain, its crossings and their timing is given in the PRX scan and
 memory test, section 3.
 

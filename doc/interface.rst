@@ -113,7 +113,8 @@ Bits    Name        Meaning
 
 The block counts the elements of each period (2,448 or 31,824) and takes no
 framing from ``s_axis_tlast``. A ``tlast`` that does not mark the counted
-last element sets ``STATUS.FRAME_ERR``. The expected kind, the drain and the
+last element sets ``STATUS.FRAME_ERR``. A counted last element without
+``tlast`` is not flagged. The expected kind, the drain and the
 stalls are given in the design specification, sections 2.2 to 2.4.
 
 ``s_axis_tready`` comes from a register. It may stay high for up to two
@@ -238,22 +239,26 @@ states. The following table gives the address map.
 Address        Name         Side    Fields
 =============  ===========  ======  =========================================================================
 0x0000         ID           fabric  RO, 0x5052_5801
-0x0004         CFG_PROFILE  fabric  RW, Wiener profile (0 to 7) of sector s at [8s+2:8s], reset 0
-0x0008         CFG_SLOT     fabric  RW, DMRS0 [3:0] reset 2, DMRS1 [7:4] reset 11, COV_SHIFT [11:8] reset 10
+0x0004         CFG_PROFILE  fabric  RW, Wiener profile (0 to 7) of sector s at [8s+2:8s], reset 0; bits
+                                    [8s+4:8s+3] read back as written and are ignored; the other bits read 0
+0x0008         CFG_SLOT     fabric  RW, DMRS0 [3:0] reset 2, DMRS1 [7:4] reset 11, COV_SHIFT [11:8] reset 10;
+                                    the other bits read 0. DMRS0 and DMRS1 must differ and lie in 0 to 13
 0x000C         CFG_STATE    fabric  RO, [0] a configuration transfer is pending, [1] the core copy is loaded
 0x0100         STATUS       core    [0] SEQ_ERR, [1] FRAME_ERR, [2] LBT_ERR; sticky, write 1 to clear
-0x0104         BIST_CTRL    core    W, [0] start (mbist mode only)
+0x0104         BIST_CTRL    core    W, [0] start (mbist mode only); reads 0
 0x0108         BIST_STATUS  core    RO, [0] busy, [1] done, [2] fail; [7:4] partitions 0-3, [8] Wiener
                                     table 0, [9] Wiener table 1, [10] user table failed
 0x010C         SLOT_COUNT   core    RO, DATA periods completed since reset, 16 bits
 0x1000-0x1FFF  WIENER       core    entry e at 0x1000 + 16e: words 0, 1 table 0 [31:0], [63:32]; 2, 3 table 1
-0x2000-0x23FF  USER         core    entry e at 0x2000 + 8e: words 0, 1 are [31:0], [63:32]
+0x2000-0x23FF  USER         core    entry e at 0x2000 + 8e: words 0, 1 are [31:0], [63:32]; reserved bits
+                                    are stored and read back
 =============  ===========  ======  =========================================================================
 
-A write to ``CFG_PROFILE`` or ``CFG_SLOT`` completes at once and is sent to
-the core's copy in the background. The core's working configuration is taken
-from its copy at the first element of each period, so a change takes effect
-at the first period that starts after the transfer.
+A write to ``CFG_PROFILE`` or ``CFG_SLOT`` completes at once and is sent
+alone to the core's copy in the background, whose other register is kept.
+The core's working configuration is taken from its copy when the first
+element of each period is processed, after any wait, so a change takes
+effect at the first period that starts after the transfer.
 
 7 Collisions and ordering
 =========================
@@ -266,7 +271,10 @@ Case                                             Outcome
 ===============================================  ==================================================================
 AHB access and datapath read on a Wiener or      the datapath goes first; the AHB access waits for a free cycle.
 user table entry                                 A datapath read of an entry being written sees the whole old or
-                                                 the whole new 64-bit word; which one is free
+                                                 the whole new 64-bit word; which one is free. A PRB's user
+                                                 identifiers are read up to one PRB ahead of its first element
+                                                 and before any wait of that element, so a write shows from the
+                                                 first PRB read after it
 AHB table write                                  read, merge of the 32-bit word, write; atomic against the datapath
 Weight write-back and element weight read        the element read goes first; they never touch the same word,
                                                  since they use different parities
@@ -284,4 +292,7 @@ First element after a core reset ends            taken once ``s_axis_tready`` ri
 AHB access in flight at a core reset             ERROR, effect undefined; a read already acknowledged ends OKAY
 AHB access in flight at a fabric reset           abandoned, effect undefined; the next access is taken normally
 BIST start outside mbist mode                    ignored; ``BIST_STATUS`` unchanged
+BIST start while BIST is busy                    ignored; the run goes on
+STATUS event and write-one-to-clear of that bit  the bit stays set
+in one cycle
 ===============================================  ==================================================================

@@ -76,7 +76,8 @@ drains the pipeline: its data is equalized with its own weights and, since
 no pilots for a later slot were sent, the stream restarts with two PILOT
 periods, as after reset. So a received slot clears without waiting for a
 later one. A kind bit that disagrees with the expected kind sets
-``STATUS.SEQ_ERR`` and the expected kind is used.
+``STATUS.SEQ_ERR`` and the expected kind is used. ``STATUS`` bits are set
+when the element is processed, after any wait.
 
 2.3 Work per period
 -------------------
@@ -408,6 +409,10 @@ A fabric reset (``ahb_hresetn``) clears the configuration registers to their
 reset values and ends an AHB access in flight. The core keeps its copy of
 the configuration and the stream continues. The registers read their reset
 values until software writes them again, and each write is sent to the core.
+A core reset also clears ``STATUS`` and ``SLOT_COUNT``, which a fabric reset
+keeps. A fabric reset during the reload that follows a core reset leaves the
+core with the values already carried, or else the reload is repeated with
+the reset values.
 
 The handshake between the fabric and the core is a four-phase level
 handshake. A core reset, synchronized into ``hclk``, clears the fabric's
@@ -722,7 +727,8 @@ Scan inserts SDFH flip-flops after floorplan and stitches by placement after
 global placement. There are 16 chains. Chain i starts at ``scan_in[i]``, runs
 through 414 or 415 top flip-flops (group 4), enters partition i/4 at its
 ``scan_in[i mod 4]``, runs through 1,570 flip-flops there (group i/4)
-and leaves at ``scan_out[i]``. The lengths follow from the synthesized
+and leaves at ``scan_out[i]``, 1,984 flip-flops in chains 0 and 7 and
+1,985 in the others in release 1.0 (R42). The lengths follow from the synthesized
 design, 6,638 scan flip-flops at the top and 6,280 in each partition (runs
 R32 and R34); the first estimate of 190 and 1,150 rested on the estimated
 unit sizes of section 5. Every group crossing goes from group 4 (rising
