@@ -44,15 +44,14 @@ kit's extraction rules hold one process corner, so the three SPEF files of
 a level carry the same parasitics. The top's views and its read-back time
 the partitions on the partition's hand-off Liberty.
 
-The shift SDCs differ from the repository's in one point. OpenSTA passes no
-clock edge through a clock gate whose SE pin is held at 1, so with the
-mode's case values the registers behind every gate, and the paths that
-they launch, would go untimed. The hand-off therefore lifts the case value
-on the SE pins of the clock gates alone, and the clock passes them as on
-silicon. The gating checks on their enables are then timed as well, which
-is pessimistic. In every SDC a library cell is named with a wildcard for
-its library, as in the repository's constraints, so that each file reads
-alike at one corner or at several.
+The shift SDCs hold only the scan flip-flops' SE pins at 1. OpenSTA passes
+no clock edge through a clock gate whose SE pin is held at 1, so the gates'
+SE pins are left free and the registers behind them are timed as on
+silicon, with the gating checks on the gates' enables. The capture SDCs
+leave every SE pin free, so that the switch of the retimed scan enables is
+timed. In every SDC a library cell is named with a wildcard for its
+library, as in the repository's constraints, so that each file reads alike
+at one corner or at several.
 
 The following table gives the variables of ``make handoff``. The databases
 default to those that the sign-off configurations name, which for the top

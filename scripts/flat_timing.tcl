@@ -301,39 +301,34 @@ foreach level [concat top $partitions] {
 }
 
 # Partition straps and scan enables
+# Shift holds the scan flip-flops' SE pins at 1 and leaves the clock gates'
+# free, and capture leaves every SE pin free, so that the enables' switch is
+# timed. "free" means that no SE pin may carry a constant.
 set strap_values [dict create \
     func    {test_mode 0 mbist_mode 0 SE 0} \
     mbist   {test_mode 0 mbist_mode 1 SE 0} \
     shift   {test_mode 1 mbist_mode 0 SE 1} \
-    capture {test_mode 1 mbist_mode 0 SE 0}]
+    capture {test_mode 1 mbist_mode 0 SE free}]
 foreach partition $partitions {
     set off {}
     dict for {strap value} [dict get $strap_values $flat_mode] {
-        if {$strap eq "SE"} {
+        if {$strap eq "SE" && $flat_mode eq "shift"} {
+            set flops [get_cells -quiet $partition/* -filter "ref_name =~ SDF*"]
+            set pins [get_pins -quiet -of_objects $flops -filter "lib_pin_name == SE"]
+        } elseif {$strap eq "SE"} {
             set pins [get_pins -quiet $partition/*/SE]
         } else {
             set pins [get_pins -quiet -of_objects [get_nets $partition/$strap] -filter "direction == input"]
         }
         if {![llength $pins]} { lappend off "$strap has no loads"; continue }
         set stray 0
-        foreach pin $pins { if {[sta::pin_sim_logic_value $pin] ne $value} { incr stray } }
+        foreach pin $pins {
+            set logic [sta::pin_sim_logic_value $pin]
+            if {$value eq "free" ? $logic in {0 1} : $logic ne $value} { incr stray }
+        }
         if {$stray} { lappend off "$stray of [llength $pins] $strap pins not at $value" }
     }
     flat_item [expr {![llength $off]}] "straps and SE in $partition" [llength $off] "0 wrong" [join $off ", "]
-}
-
-# Clock gates in shift
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so the
-# registers behind every clock gate would go untimed in shift. The case value
-# is lifted on the gates' SE pins alone (after the strap check above), and
-# the clock then passes them as it does on silicon. The gating checks on ENA
-# that this adds are timed too, which is pessimistic.
-if {$flat_mode eq "shift"} {
-    set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
-    if {[llength $gates]} {
-        unset_case_analysis [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
-        flat_note "case value lifted on the SE pins of [llength $gates] clock gates"
-    }
 }
 
 # Registers without a clock edge

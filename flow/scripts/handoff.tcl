@@ -74,20 +74,6 @@ if { $step == "netlist" } {
   read_sdc $source_sdc
   set command "read_sdc constraints/[file tail $source_sdc]"
 
-  # OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
-  # so in shift the registers behind every gate, and the paths they launch,
-  # would go untimed. The case value is lifted on the gates' SE pins alone,
-  # as scripts/flat_timing.tcl does, and the clock passes them as on
-  # silicon. The gating checks on ENA that this adds are timed too, which
-  # is pessimistic.
-  if { $mode == "shift" } {
-    set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
-    if { [llength $gates] } {
-      unset_case_analysis [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
-      append command "; case value lifted on the SE pins of [llength $gates] clock gates"
-    }
-  }
-
   set sdc $level_dir/${design}_$mode.sdc
   write_sdc -no_timestamp $sdc
 
