@@ -5,12 +5,15 @@
 """Hold-buffer area share and SLVT share of prx_top and prx_part.
 
 Reads each level's final OpenROAD database. The shares count standard cells
-only: macros, fill, decap and well taps are left out. A hold buffer is an
-instance that OpenROAD's hold repair (repair_timing -hold) made. The resizer
-names each one "hold" and a serial number, and marks it with source type
-TIMING. The rule is checked against the database (every such instance must be
-a TIMING buffer) and against the flow logs, whose RSZ-0032 lines count the
-buffers that each repair inserted: the two counts must be equal.
+only: macros, fill, decap and well taps are left out. A hold cell is an
+instance that a hold repair of any mode inserted, counted by its inserting
+step (HOLD_STEPS): the resizer's repair_timing -hold in the flow and in the
+ECO rounds, whose cells are TIMING buffers named "hold" and a serial number,
+and the ECO's test-mode hold step, whose delay buffers are named
+eco_test_hold_<round>_<n>. Each step's count is checked against the lines
+that the step writes to the flow logs. A buffer whose name holds "hold" but
+fits no step, and a log line that reports hold cells in a form that no step
+reads, fail the level, so that a new hold step cannot stay outside the share.
 
 Runs under "openroad -python", and starts itself there when run by python3.
 """
@@ -35,10 +38,25 @@ HOLD_AREA_PCT_MAX = 10.0
 SLVT_CELL_PCT_MAX = 35.0
 PARTITION_COPIES  = 4
 
-HOLD_NAME      = re.compile(r"^hold\d+$")
 BUFFER_MASTER  = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
 REPAIR_NAME    = re.compile(r"^([A-Za-z]+(?:_[A-Za-z]+)*)")
-HOLD_LOG_LINE  = re.compile(r"RSZ-0032\]? Inserted (\d+) hold buffers")
+
+# Steps that insert hold cells: name, instance name, whether the resizer
+# marks its cells TIMING, and the log line that counts what it inserted
+HOLD_STEPS = (
+    ("repair_timing -hold", re.compile(r"^hold\d+$"), True,
+     re.compile(r"RSZ-0032\]? Inserted (\d+) hold buffers")),
+    ("ECO test-mode hold", re.compile(r"^eco_test_hold_\d+_\d+$"), False,
+     re.compile(r"^Round \d+ test-mode hold buffers (\d+)$")),
+)
+HOLD_WORD      = re.compile(r"hold", re.IGNORECASE)
+# A log line that reports inserted hold cells; each must be read by a step
+# or be one of the detail lines below
+HOLD_REPORT    = re.compile(r"(?i)(insert|add)\w*\s+\d+\s+.*hold|hold\s+(buffers|cells)\s+\d+\s*$"
+                            r"|\d+\s+delay\s+(buffers|cells)\s*$")
+HOLD_DETAIL    = re.compile(r"^ECO test hold: \S+ at -?[\d.]+ ps, (\d+) delay buffers$")
+# The clock tree's delay buffers (delaybuf) balance insertion delay, not hold
+NOT_HOLD       = re.compile(r"CTS-0036\]?\s+inserted \d+ delay buffers")
 PHYSICAL_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL", "ENDCAP", "BLOCK"}
 
 failures = 0
@@ -71,6 +89,7 @@ def read_level(path):
 
     figures = collections.Counter()
     hold_masters = collections.Counter()
+    hold_steps = collections.Counter()
     stray_hold = []
     timing_buffers = collections.Counter()
     for instance in block.getInsts():
@@ -87,29 +106,47 @@ def read_level(path):
             figures["slvt_area"] += area
         is_buffer = bool(BUFFER_MASTER.match(master_name))
         is_timing = instance.getSourceType() == "TIMING"
-        if HOLD_NAME.match(name):
-            if is_buffer and is_timing:
+        step = next((step for step in HOLD_STEPS if step[1].match(name)), None)
+        if step is not None:
+            if is_buffer and (is_timing or not step[2]):
                 figures["hold_cells"] += 1
                 figures["hold_area"] += area
                 hold_masters[master_name] += 1
+                hold_steps[step[0]] += 1
             else:
                 stray_hold.append(f"{name} ({master_name}, {instance.getSourceType()})")
+        elif is_buffer and HOLD_WORD.search(name):
+            stray_hold.append(f"{name} ({master_name}, no hold step)")
         elif is_buffer and is_timing:
             match = REPAIR_NAME.match(name)
             timing_buffers[match.group(1) if match else "other"] += 1
-    return figures, hold_masters, stray_hold, timing_buffers
+    return figures, hold_masters, hold_steps, stray_hold, timing_buffers
 
 
-def logged_hold_buffers(folders):
-    total = 0
+def logged_hold_cells(folders):
+    """Cells that each hold step logged, the detail lines' total, and the
+    lines that report hold cells in a form that nothing reads."""
+    totals = collections.Counter()
+    detail = 0
+    unread = []
     logs = sorted(path for folder in folders for path in glob.glob(os.path.join(folder, "*.log")))
     for path in logs:
         with open(path, errors="replace") as stream:
             for line in stream:
-                match = HOLD_LOG_LINE.search(line)
+                line = line.strip()
+                read = False
+                for step in HOLD_STEPS:
+                    match = step[3].search(line)
+                    if match:
+                        totals[step[0]] += int(match.group(1))
+                        read = True
+                match = HOLD_DETAIL.match(line)
                 if match:
-                    total += int(match.group(1))
-    return total, len(logs)
+                    detail += int(match.group(1))
+                    read = True
+                if not read and HOLD_REPORT.search(line) and not NOT_HOLD.search(line):
+                    unread.append(f"{os.path.basename(path)}: {line}")
+    return totals, detail, unread, len(logs)
 
 
 # ============================================================================
@@ -122,7 +159,7 @@ def judge(level, odb_path, log_folder):
         return None
     note(level, f"database {odb_path}")
     try:
-        figures, hold_masters, stray_hold, timing_buffers = read_level(odb_path)
+        figures, hold_masters, hold_steps, stray_hold, timing_buffers = read_level(odb_path)
     except Exception as error:  # an unreadable database fails the level
         item(False, level, "database", "-", "-", str(error))
         return None
@@ -130,37 +167,46 @@ def judge(level, odb_path, log_folder):
         item(False, level, "standard cells", "0", "> 0", "no standard cells in the database")
         return None
 
-    # Hold-buffer rule
-    item(not stray_hold, level, "hold names are TIMING buffers", str(len(stray_hold)), "0 others",
+    # Hold-cell rule
+    item(not stray_hold, level, "hold cells fit a hold step", str(len(stray_hold)), "0 others",
          f"such as {stray_hold[0]}" if stray_hold else "")
     missing = [folder for folder in log_folder or [] if not os.path.isdir(folder)]
     if log_folder is None:
-        note(level, "no flow logs given, so the hold count is not compared with RSZ-0032")
+        note(level, "no flow logs given, so the hold counts are not compared with the logs")
     elif missing:
         item(False, level, "hold count against logs", "-", "-", f"{missing[0]} is missing")
     else:
-        logged, logs = logged_hold_buffers(log_folder)
-        found = figures["hold_cells"]
-        # Fewer buffers than logged may mean removed by a later repair, or
-        # buffers that the name rule missed; either way the share is not proven.
-        # More can stand: an ECO round's hold repair placed 27 hold cells more
-        # than its RSZ-0032 line counts (R30), and counting them only raises
-        # the share.
-        item(found >= logged, level, "hold count against logs", f"{found}", f">= {logged}",
-             f"RSZ-0032 total over {logs} logs")
-        if found > logged:
-            note(level, f"{found - logged} hold cells more than the logs count, all taken into the share")
+        logged, detail, unread, logs = logged_hold_cells(log_folder)
+        item(not unread, level, "hold log lines read", str(len(unread)), "0 unread",
+             f"such as {unread[0]}" if unread else f"over {logs} logs")
+        test_step = HOLD_STEPS[1][0]
+        item(detail == logged[test_step], level, "test-mode hold lines agree", str(detail),
+             f"= {logged[test_step]}", "per-pin delay buffers against the rounds' totals")
+        for step, _, _, _ in HOLD_STEPS:
+            found = hold_steps[step]
+            # Fewer cells than logged may mean removed by a later repair, or
+            # cells that the name rule missed; either way the share is not
+            # proven. More can stand: an ECO round's hold repair placed 27 hold
+            # cells more than its RSZ-0032 line counts (R30), and counting them
+            # only raises the share.
+            item(found >= logged[step], level, f"{step} count", f"{found}", f">= {logged[step]}",
+                 f"logged over {logs} logs")
+            if found > logged[step]:
+                note(level, f"{step}: {found - logged[step]} cells more than the logs count, "
+                            "all taken into the share")
     masters = ", ".join(f"{name} {count}" for name, count in hold_masters.most_common())
     others = ", ".join(f"{name} {count}" for name, count in timing_buffers.most_common())
-    note(level, f"hold buffers by cell: {masters or 'none'}")
+    steps = ", ".join(f"{step} {hold_steps[step]}" for step, _, _, _ in HOLD_STEPS)
+    note(level, f"hold cells by step: {steps}")
+    note(level, f"hold cells by cell: {masters or 'none'}")
     note(level, f"other repair buffers by name: {others or 'none'}")
 
     # Shares
     hold_pct = 100.0 * figures["hold_area"] / figures["area"]
     slvt_pct = 100.0 * figures["slvt_cells"] / figures["cells"]
-    item(hold_pct < HOLD_AREA_PCT_MAX, level, "hold buffer area", f"{hold_pct:.2f} %",
+    item(hold_pct < HOLD_AREA_PCT_MAX, level, "hold cell area", f"{hold_pct:.2f} %",
          f"< {HOLD_AREA_PCT_MAX:g} %",
-         f"{figures['hold_cells']} buffers, {figures['hold_area']:.1f} of {figures['area']:.1f} um2")
+         f"{figures['hold_cells']} cells, {figures['hold_area']:.1f} of {figures['area']:.1f} um2")
     item(slvt_pct <= SLVT_CELL_PCT_MAX, level, "SLVT cells", f"{slvt_pct:.2f} %",
          f"<= {SLVT_CELL_PCT_MAX:g} %",
          f"{figures['slvt_cells']} of {figures['cells']} cells, "
@@ -193,7 +239,7 @@ def main():
         for level, copies in (("prx_top", 1), ("prx_part", PARTITION_COPIES)):
             for key, value in levels[level].items():
                 total[key] += copies * value
-        note("die", f"hold buffer area {100.0 * total['hold_area'] / total['area']:.2f} %, "
+        note("die", f"hold cell area {100.0 * total['hold_area'] / total['area']:.2f} %, "
                     f"SLVT cells {100.0 * total['slvt_cells'] / total['cells']:.2f} % "
                     f"(top once, partition four times; not judged)")
 
