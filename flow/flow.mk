@@ -269,9 +269,9 @@ $(eval $(call flow_level_stages,prx_top,$$(FLOW_TOP_ORFS),$(FLOW_TOP_RESULT),\
 # from synthesis over the ECO's results.
 
 # Both levels' ECOs route every signal net again, since the router stalled
-# on the changed nets alone: the partition at 456 violations after R45, the
-# top at 509 and then 659 violations in the spine (R47), each unchanged for
-# over 50 iterations after its 4th. Both levels size the drivers of nets
+# on the changed nets alone: the partition at 456 violations from its 4th
+# to its 64th iteration (R45), the top at 509 and then 659 violations in
+# the spine, each for 61 iterations (R47). Both levels size the drivers of nets
 # near the slew limit, and split long nets whose far loads break it while
 # their driver switches fast, as net13015 did in R45's sign-off run. Slew
 # is repaired to 12% under the Liberty's 320 ps, since sign-off's FF

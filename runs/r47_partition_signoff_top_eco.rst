@@ -117,10 +117,11 @@ minutes. Extracted by the flow, the routed base reads:
   Round 1 core registers 627.5 to 684.7 ps, partition registers 329.3 to 360.4 ps behind the pin, pin target 311.3 ps
 
 The partition's registers lie 31.1 ps apart behind its clock pin, where
-R42's spread over 86.6 ps in its sign-off run. With the pins at their
-target, the flow's figures put every register of both levels between
-627.5 and 684.7 ps, a window of 57.2 ps; the flat checks, which judge
-this on the sign-off parasitics, have not run on it.
+R42's spread over 86.6 ps in its sign-off run. A window over both levels
+was not measured. The partition pins of the base were 9.6 to 36.9 ps from
+their target, and the window of 627.5 to 684.7 ps (57.2 ps) is a
+projection that puts every pin at its target of 311.3 ps. The flat checks,
+which judge the window on the sign-off parasitics, have not run on it.
 
 The first ECO round moved two partition clock pins by one delay buffer,
 repaired setup to a margin of 35 ps (247 cells resized, 12 buffers, 2
