@@ -231,13 +231,13 @@ module prx_solver (
   logic signed [19:0] diag    [4];
   logic signed [19:0] off_re  [6];
   logic signed [19:0] off_im  [6];
-  logic signed [25:0] slot_re [4];
-  logic signed [25:0] slot_im [4];
-  logic signed [23:0] f_re    [3];
-  logic signed [23:0] f_im    [3];
+  logic signed [29:0] slot_re [4];
+  logic signed [29:0] slot_im [4];
+  logic signed [25:0] f_re    [3];
+  logic signed [25:0] f_im    [3];
   logic        [16:0] pivot_q [4];
   logic        [4:0]  pivot_n [4];
-  logic signed [43:0] gain;
+  logic signed [48:0] gain;
   logic        [16:0] gain_q;
   logic        [5:0]  gain_n;
   logic        [127:0] mean;
@@ -475,10 +475,11 @@ module prx_solver (
   logic [1:0]  s2_k;
   logic [1:0]  s3_k;
   logic [1:0]  s4_k;
-  logic [4:0]  s1_shift;
-  logic [4:0]  s2_shift;
-  logic [4:0]  s3_shift;
-  logic [4:0]  s4_shift;
+  logic [5:0]  s1_shift;
+  logic [5:0]  s2_shift;
+  logic [5:0]  s3_shift;
+  logic [3:0]  s4_shift;
+  logic [2:0]  s4_coarse;
 
   assign {op, op_i, op_j, op_k} = inst;
 
@@ -619,14 +620,14 @@ module prx_solver (
   logic        [3:0]  x_select;
   logic        [4:0]  y_select;
   logic        [1:0]  q_row;
-  logic        [5:0]  gain_excess;
-  logic signed [25:0] x_re;
-  logic signed [25:0] x_im;
-  logic signed [25:0] x0;
-  logic signed [25:0] x1;
+  logic        [6:0]  gain_excess;
+  logic signed [29:0] x_re;
+  logic signed [29:0] x_im;
+  logic signed [29:0] x0;
+  logic signed [29:0] x1;
   logic signed [19:0] y0;
   logic signed [19:0] y1;
-  logic        [4:0]  shift;
+  logic        [5:0]  shift;
 
   always_comb begin
     q_row = (op == OP_F) ? op_j : op_i;
@@ -650,24 +651,25 @@ module prx_solver (
       default:        y_select = Y_MEAN + 5'(op_i);
     endcase
 
-    gain_excess = gain_n - 6'd10;
+    gain_excess = {1'b0, gain_n} - 7'd10;
     case (op)
-      OP_F, OP_U:                            shift = pivot_n[q_row];
-      OP_W:                                  shift = gain_excess[5] ? 5'd0 : gain_excess[4:0];
+      OP_LDB:                                shift = 6'd5;
+      OP_F, OP_U:                            shift = 6'(pivot_n[q_row]);
+      OP_W:                                  shift = gain_excess[6] ? 6'd0 : gain_excess[5:0];
       OP_UD, OP_UAR, OP_UAI, OP_UBR, OP_UBI,
-      OP_BR, OP_BI:                          shift = 5'd16;
-      default:                               shift = 5'd0;
+      OP_BR, OP_BI:                          shift = 6'd16;
+      default:                               shift = 6'd0;
     endcase
   end
 
   // First factor
   always_comb begin
     if (x_select < X_F) begin
-      x_re = 26'(off_re[x_select[2:0]]);
-      x_im = 26'(off_im[x_select[2:0]]);
+      x_re = 30'(off_re[x_select[2:0]]);
+      x_im = 30'(off_im[x_select[2:0]]);
     end else if (x_select < X_SLOT) begin
-      x_re = 26'(f_re[2'(x_select - X_F)]);
-      x_im = 26'(f_im[2'(x_select - X_F)]);
+      x_re = 30'(f_re[2'(x_select - X_F)]);
+      x_im = 30'(f_im[2'(x_select - X_F)]);
     end else begin
       x_re = slot_re[2'(x_select - X_SLOT)];
       x_im = slot_im[2'(x_select - X_SLOT)];
@@ -675,12 +677,12 @@ module prx_solver (
 
     case (op)
       OP_LDD, OP_LDO: begin
-        x0 = 26'sd1 <<< buf_na;
-        x1 = 26'sd1 <<< buf_na;
+        x0 = 30'sd1 <<< buf_na;
+        x1 = 30'sd1 <<< buf_na;
       end
       OP_LDB: begin
-        x0 = 26'sd1 <<< buf_nh;
-        x1 = 26'sd1 <<< buf_nh;
+        x0 = 30'sd1 <<< buf_nh;
+        x1 = 30'sd1 <<< buf_nh;
       end
       OP_UAI, OP_UBI, OP_BI: begin
         x0 = x_im;
@@ -721,8 +723,8 @@ module prx_solver (
   // ==========================================================================
   // S1 products, S2 lane merge with rounding and accumulator, S3 carry
   // propagation, S4 shift, saturation and register write.
-  logic signed [25:0] s1_x0;
-  logic signed [25:0] s1_x1;
+  logic signed [29:0] s1_x0;
+  logic signed [29:0] s1_x1;
   logic signed [19:0] s1_y0;
   logic signed [19:0] s1_y1;
 
@@ -760,22 +762,46 @@ module prx_solver (
     s4_op    <= s3_op;
     s4_i     <= s3_i;
     s4_k     <= s3_k;
-    s4_shift <= s3_shift;
+    s4_shift <= s3_shift[3:0];
+    case (s3_shift[5:4])
+      2'd0:    s4_coarse <= 3'b001;
+      2'd1:    s4_coarse <= 3'b010;
+      default: s4_coarse <= 3'b100;
+    endcase
   end
 
-  // S1: products, carry-save modulo 2^46
-  logic [45:0] sum0;
-  logic [45:0] carry0;
-  logic [45:0] sum1;
-  logic [45:0] carry1;
-  logic [45:0] s2_sum0;
-  logic [45:0] s2_carry0;
-  logic [45:0] s2_sum1;
-  logic [45:0] s2_carry1;
+  // Rounding constant of S2, 2^(shift-1), or the diagonal loading. The
+  // negated factor lane adds 2 more, which changes only bits 2:1 of a power
+  // of two, so those bits are formed here and S2 has no carry chain.
+  logic [36:0] s2_round;
+  logic [2:0]  s2_round_low;
+
+  always_ff @(posedge clk) begin
+    logic [36:0] next_round;
+    if (s1_op == OP_LDD) begin
+      next_round = 37'd4 << solve_na;
+    end else if (s1_shift == 6'd0) begin
+      next_round = '0;
+    end else begin
+      next_round = 37'd1 << (s1_shift - 6'd1);
+    end
+    s2_round     <= next_round;
+    s2_round_low <= (s1_op == OP_F) ? next_round[2:0] + 3'd2 : next_round[2:0];
+  end
+
+  // S1: products, carry-save modulo 2^51
+  logic [50:0] sum0;
+  logic [50:0] carry0;
+  logic [50:0] sum1;
+  logic [50:0] carry1;
+  logic [50:0] s2_sum0;
+  logic [50:0] s2_carry0;
+  logic [50:0] s2_sum1;
+  logic [50:0] s2_carry1;
 
   prx_solver_mul #(
-    .XW (26),
-    .PW (46)
+    .XW (30),
+    .PW (51)
   ) u_mul0 (
     .x     (s1_x0),
     .y     (s1_y0),
@@ -784,8 +810,8 @@ module prx_solver (
   );
 
   prx_solver_mul #(
-    .XW (26),
-    .PW (46)
+    .XW (30),
+    .PW (51)
   ) u_mul1 (
     .x     (s1_x1),
     .y     (s1_y1),
@@ -803,9 +829,11 @@ module prx_solver (
   // S2: lane merge, rounding and accumulator, still in carry-save form.
   // An accumulation forms (base << 16) - P + 2^15 - 1, whose top bits are
   // base - rsh(P, 16). A negated carry-save pair is its complement plus 2.
-  function automatic logic [91:0] csa(input logic [45:0] a, input logic [45:0] b,
-                                      input logic [45:0] c);
-    logic [45:0] majority;
+  // A back substitution can reach 1.0625 * 2^49 before it saturates, so the
+  // products are kept to 51 bits.
+  function automatic logic [101:0] csa(input logic [50:0] a, input logic [50:0] b,
+                                       input logic [50:0] c);
+    logic [50:0] majority;
     majority = (a & b) | (a & c) | (b & c);
     return {a ^ b ^ c, majority << 1};
   endfunction
@@ -814,16 +842,16 @@ module prx_solver (
   logic               s2_add;
   logic               s2_gain;
   logic               s2_accumulates;
-  logic signed [45:0] base;
-  logic        [45:0] round;
-  logic        [45:0] rows0 [6];
-  logic        [45:0] rows1 [3];
-  logic        [45:0] level0 [4];
-  logic        [45:0] level1 [2];
-  logic        [45:0] merged0 [2];
-  logic        [45:0] merged1 [2];
-  logic        [45:0] s3_merged0 [2];
-  logic        [45:0] s3_merged1 [2];
+  logic signed [50:0] base;
+  logic        [50:0] round;
+  logic        [50:0] rows0 [6];
+  logic        [50:0] rows1 [3];
+  logic        [50:0] level0 [4];
+  logic        [50:0] level1 [2];
+  logic        [50:0] merged0 [2];
+  logic        [50:0] merged1 [2];
+  logic        [50:0] s3_merged0 [2];
+  logic        [50:0] s3_merged1 [2];
 
   assign s2_subtract    = (s2_op == OP_UD) || (s2_op == OP_UAR) || (s2_op == OP_UBR)
                           || (s2_op == OP_BR);
@@ -833,32 +861,26 @@ module prx_solver (
 
   always_comb begin
     case (s2_op)
-      OP_UD:          base = 46'(diag[s2_i]);
-      OP_UAR:         base = 46'(off_re[offdiag(s2_i, s2_k)]);
-      OP_UAI:         base = 46'(off_im[offdiag(s2_i, s2_k)]);
-      OP_UBI, OP_BI:  base = 46'(slot_im[s2_i]);
-      OP_G:           base = (s2_i == 2'd3) ? 46'sd0 : 46'(gain);
-      default:        base = 46'(slot_re[s2_i]);
+      OP_UD:          base = 51'(diag[s2_i]);
+      OP_UAR:         base = 51'(off_re[offdiag(s2_i, s2_k)]);
+      OP_UAI:         base = 51'(off_im[offdiag(s2_i, s2_k)]);
+      OP_UBI, OP_BI:  base = 51'(slot_im[s2_i]);
+      OP_G:           base = (s2_i == 2'd3) ? 51'sd0 : 51'(gain);
+      default:        base = 51'(slot_re[s2_i]);
     endcase
 
-    // The diagonal bias is added before saturation. This equals adding it
-    // after, because a diagonal element only saturates when nA >= 5, which
-    // makes C * 2^nA a multiple of 32.
-    if (s2_op == OP_LDD) begin
-      round = 46'd16;
-    end else if (s2_shift == 5'd0) begin
-      round = '0;
-    end else begin
-      round = 46'd1 << (s2_shift - 5'd1);
-    end
+    // The diagonal loading is added before saturation. That equals adding
+    // it after, because C_ii is a sum of squares and C_ii * 2^nA < 2^15, so
+    // a diagonal element never saturates.
+    round = 51'(s2_round);
 
-    rows0[0] = s2_sum0 ^ {46{s2_accumulates}};
-    rows0[1] = s2_carry0 ^ {46{s2_accumulates}};
-    rows0[2] = (s2_accumulates || s2_gain) ? (s2_sum1 ^ {46{s2_add}}) : '0;
-    rows0[3] = (s2_accumulates || s2_gain) ? (s2_carry1 ^ {46{s2_add}}) : '0;
+    rows0[0] = s2_sum0 ^ {51{s2_accumulates}};
+    rows0[1] = s2_carry0 ^ {51{s2_accumulates}};
+    rows0[2] = (s2_accumulates || s2_gain) ? (s2_sum1 ^ {51{s2_add}}) : '0;
+    rows0[3] = (s2_accumulates || s2_gain) ? (s2_carry1 ^ {51{s2_add}}) : '0;
     if (s2_accumulates) begin
-      rows0[4] = 46'(base) << 16;
-      rows0[5] = s2_add ? 46'h8003 : 46'h8001;
+      rows0[4] = 51'(base) << 16;
+      rows0[5] = s2_add ? 51'h8003 : 51'h8001;
     end else if (s2_gain) begin
       rows0[4] = base;
       rows0[5] = '0;
@@ -867,9 +889,9 @@ module prx_solver (
       rows0[5] = round;
     end
 
-    rows1[0] = s2_sum1 ^ {46{s2_op == OP_F}};
-    rows1[1] = s2_carry1 ^ {46{s2_op == OP_F}};
-    rows1[2] = (s2_op == OP_F) ? round + 46'd2 : round;
+    rows1[0] = s2_sum1 ^ {51{s2_op == OP_F}};
+    rows1[1] = s2_carry1 ^ {51{s2_op == OP_F}};
+    rows1[2] = {round[50:3], s2_round_low};
 
     {level0[0], level0[1]} = csa(rows0[0], rows0[1], rows0[2]);
     {level0[2], level0[3]} = csa(rows0[3], rows0[4], rows0[5]);
@@ -886,8 +908,8 @@ module prx_solver (
   end
 
   // S3: carry-propagate
-  logic signed [45:0] s4_value0;
-  logic signed [45:0] s4_value1;
+  logic signed [50:0] s4_value0;
+  logic signed [50:0] s4_value1;
 
   always_ff @(posedge clk) begin
     s4_value0 <= s3_merged0[0] + s3_merged0[1];
@@ -896,8 +918,8 @@ module prx_solver (
 
   // S4: rounding shift and saturation
   logic        [2:0]  s4_width;
-  logic signed [25:0] result0;
-  logic signed [25:0] result1;
+  logic signed [29:0] result0;
+  logic signed [29:0] result1;
 
   always_comb begin
     case (s4_op)
@@ -906,21 +928,23 @@ module prx_solver (
       OP_LDD, OP_LDO, OP_UD,
       OP_UAR, OP_UAI, OP_UBR,
       OP_UBI:                s4_width = 3'd2;
-      OP_F, OP_U:            s4_width = 3'd3;
+      OP_F:                  s4_width = 3'd3;
       default:               s4_width = 3'd4;
     endcase
   end
 
   prx_solver_scale u_scale0 (
     .value  (s4_value0),
-    .shift  (s4_shift),
+    .coarse (s4_coarse),
+    .fine   (s4_shift),
     .width  (s4_width),
     .result (result0)
   );
 
   prx_solver_scale u_scale1 (
     .value  (s4_value1),
-    .shift  (s4_shift),
+    .coarse (s4_coarse),
+    .fine   (s4_shift),
     .width  (s4_width),
     .result (result1)
   );
@@ -963,8 +987,8 @@ module prx_solver (
           off_im[offdiag(s4_i, s4_k)] <= result0[19:0];
         end
         OP_F: begin
-          f_re[s4_i - 2'd1] <= result0[23:0];
-          f_im[s4_i - 2'd1] <= result1[23:0];
+          f_re[s4_i - 2'd1] <= result0[25:0];
+          f_im[s4_i - 2'd1] <= result1[25:0];
         end
         OP_UBR, OP_BR: begin
           slot_re[s4_i] <= result0;
@@ -973,7 +997,7 @@ module prx_solver (
           slot_im[s4_i] <= result0;
         end
         OP_G: begin
-          gain <= s4_value0[43:0];
+          gain <= s4_value0[48:0];
         end
         default: begin
           slot_re[s4_i] <= result0;
@@ -986,18 +1010,18 @@ module prx_solver (
   // ==========================================================================
   // Reciprocal
   // ==========================================================================
-  logic [43:0] recip_value;
+  logic [47:0] recip_value;
   logic        gain_positive;
 
-  assign gain_positive = !gain[43] && (gain != 44'sd0);
+  assign gain_positive = !gain[48] && (gain != 49'sd0);
 
   always_comb begin
     if (op == OP_RG) begin
-      recip_value = gain_positive ? gain : 44'd1;
+      recip_value = gain_positive ? gain[47:0] : 48'd1;
     end else if (diag[op_j] > 20'sd0) begin
-      recip_value = 44'(diag[op_j]);
+      recip_value = 48'(diag[op_j]);
     end else begin
-      recip_value = 44'd1;
+      recip_value = 48'd1;
     end
   end
 
@@ -1034,12 +1058,15 @@ module prx_solver (
   // ==========================================================================
   // SINR and write-back
   // ==========================================================================
-  // 12 g / 2^s is formed as 48 g / 2^(s + 2), with the channel exponent
-  // of g taken out of s, and coded as 256 x + top eight bits.
-  logic        [2:0]  sinr_step;
-  logic        [43:0] sinr_base;
+  // 21 g / 2^t is formed as 336 g / 2^(t + 4), with the channel exponent
+  // of g taken out of t, and coded as 256 x + top eight bits. The product
+  // takes two additions, 5 g and then 16 g + 5 g, one step each.
+  logic        [3:0]  sinr_step;
+  logic        [47:0] sinr_base;
   logic        [5:0]  sinr_shift;
-  logic        [48:0] sinr_scaled;
+  logic        [50:0] sinr_five;
+  logic        [52:0] sinr_product;
+  logic        [56:0] sinr_scaled;
   logic        [5:0]  scaled_bits;
   logic signed [7:0]  sinr_excess;
   logic        [5:0]  sinr_amount;
@@ -1049,9 +1076,11 @@ module prx_solver (
   logic        [1:0]  wb_part;
   logic               weights_done;
 
+  assign sinr_scaled = {sinr_product, 4'd0};
+
   always_comb begin
     scaled_bits = '0;
-    for (int b = 0; b < 49; b++) begin
+    for (int b = 0; b < 57; b++) begin
       if (sinr_scaled[b]) begin
         scaled_bits = 6'(b + 1);
       end
@@ -1061,7 +1090,7 @@ module prx_solver (
 
   always_ff @(posedge clk) begin
     if (issue && (op == OP_RG)) begin
-      sinr_base       <= gain_positive ? gain : 44'd1;
+      sinr_base       <= gain_positive ? gain[47:0] : 48'd1;
       sinr_shift      <= gain_positive ? 6'd14 + 6'(solve_nh) + 6'(solve_cov_shift) - 6'(solve_na)
                                        : 6'd14 + 6'(solve_nh) + 6'(solve_nh) + 6'(solve_cov_shift)
                                          - 6'(solve_na);
@@ -1071,13 +1100,16 @@ module prx_solver (
       wb_parity       <= solve_parity;
     end
     if (sinr_step[0]) begin
-      sinr_scaled <= {sinr_base, 5'd0} + {1'b0, sinr_base, 4'd0};
+      sinr_five <= {1'b0, sinr_base, 2'd0} + 51'(sinr_base);
     end
     if (sinr_step[1]) begin
-      sinr_excess <= 8'(scaled_bits) - 8'(sinr_shift) - 8'sd8;
-      sinr_amount <= (scaled_bits > sinr_shift + 6'd8) ? scaled_bits - 6'd8 : sinr_shift;
+      sinr_product <= {1'b0, sinr_base, 4'd0} + 53'(sinr_five);
     end
     if (sinr_step[2]) begin
+      sinr_excess <= 8'(scaled_bits) - 8'(sinr_shift) - 8'sd8;
+      sinr_amount <= (7'(scaled_bits) > 7'(sinr_shift) + 7'd8) ? scaled_bits - 6'd8 : sinr_shift;
+    end
+    if (sinr_step[3]) begin
       if (sinr_excess > 8'sd15) begin
         sinr <= 12'd4095;
       end else if (sinr_excess > 8'sd0) begin
@@ -1096,7 +1128,7 @@ module prx_solver (
       wb_valid     <= '0;
       busy         <= 1'b0;
     end else begin
-      sinr_step    <= {sinr_step[1:0], issue && (op == OP_RG)};
+      sinr_step    <= {sinr_step[2:0], issue && (op == OP_RG)};
       wb_valid     <= '0;
       if (weights_done) begin
         wb_valid[wb_part] <= 1'b1;

@@ -2,8 +2,8 @@
 // prx_solver_mul.sv : radix-4 Booth multiplier, carry-save output
 // ============================================================================
 module prx_solver_mul #(
-    parameter int XW = 26,
-    parameter int PW = 46
+    parameter int XW = 30,
+    parameter int PW = 51
 ) (
     input  logic signed [XW-1:0] x,
     input  logic signed [19:0]   y,

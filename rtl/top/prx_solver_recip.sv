@@ -5,7 +5,7 @@ module prx_solver_recip (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        start,
-    input  logic [43:0] value,
+    input  logic [47:0] value,
     output logic        busy,
     output logic        done,
     output logic [16:0] quotient,
@@ -19,7 +19,7 @@ module prx_solver_recip (
 
   logic [1:0]  state;
   logic [2:0]  step;
-  logic [43:0] operand;
+  logic [47:0] operand;
   logic [5:0]  leading;
   logic [15:0] divisor;
   logic [17:0] divisor3;
@@ -73,7 +73,7 @@ module prx_solver_recip (
   // Leading-one position
   always_comb begin
     leading = '0;
-    for (int b = 0; b < 44; b++) begin
+    for (int b = 0; b < 48; b++) begin
       if (operand[b]) begin
         leading = 6'(b);
       end
