@@ -13,12 +13,16 @@ self-checking top-level testbench (``tb/``) drives the vectors into
 of the interface specification directly. The testbench does not reach inside
 the design.
 
+A fault that the model shares with the design passes the comparison with
+the vectors. Four slots of the drain run are therefore also judged against
+the symbols sent (section 3.1).
+
 2 Vector files
 ==============
 
 A case is a folder ``tests/cases/NAME/`` with one or more segments. Segment
 0 starts from the power-on reset, and each later segment starts after the
-reset that ends the one before it. Segment N has five files, all read with
+reset that ends the one before it. Segment N has six files, all read with
 ``$readmemh``, one value a line.
 
 The following table gives the files of segment N.
@@ -27,20 +31,26 @@ The following table gives the files of segment N.
 File               Bits   Line
 =================  =====  ==================================================================================
 ``counts_N.hex``   32     [0] elements, [1] LBT outcomes, [2] register writes, [3] results, [4] end of the
-                          segment (0: none, 1: core reset, 2: fabric reset), [5] element after whose
-                          acceptance the reset is applied, [6] cycles of reset
+                          segment (0: none, 1: core reset, 2: fabric reset, 3: core reset once every
+                          result has left), [5] element after whose acceptance the reset is applied,
+                          [6] cycles of reset
 ``cfg_N.hex``      80     {element[31:0], address[15:0], data[31:0]}: an AHB write issued when that element
                           has been accepted; element 0xFFFF_FFFF means before the first element
 ``lbt_N.hex``      8      {2'b00, sector[1:0], fail[3:0]}, in the order of the PILOT periods
 ``in_N.hex``       136    {tlast, 1'b0, tuser[5:0], tdata[127:0]}
 ``out_N.hex``      68     {2'b00, tlast, tuser, tdata[63:0]}: the results in order
+``sym_N.hex``      16     {2'b00, PRB[5:0], subband[1:0], 1'b0, data, 2'b00, u1, u0}: the symbol sent in each
+                          element, in ingress order; data is 0 for a pilot, u0 and u1 are 1 for a negative
+                          I and Q
 =================  =====  ==================================================================================
 
 A segment cut by a core reset lists all its results. The bench checks those
 that leave the block before the reset as a prefix, and none after it. A
 fabric reset does not cut the stream, and all results are checked. The model
 carries the table contents and the fabric configuration into the next
-segment, and starts the core from reset.
+segment, and starts the core from reset. Before a reset of end 3 the bench
+waits for every result of the segment and checks ``STATUS`` and
+``SLOT_COUNT``.
 
 3 Runs
 ======
@@ -66,13 +76,71 @@ ahb             register and table access, ERROR cases, table writes during traf
 mbist           March C- on all 27 memories, pass; table contents kept in mbist mode until   BIST
                 BIST starts
 mbist_fault     March C- with a stuck bit in every 64x256 model (``+sram_stuck``)            BIST
-drain           PILOT, PILOT, DATA, DATA drained; then again                                 review 1
+drain           PILOT, PILOT, DATA, DATA drained; then again; then four slots, each after    review 1,
+                an idle core reset, judged against the symbols sent (section 3.1)            section 3
 config          configuration changed mid-stream, applied from the next period               section 6
 errors          a wrong kind bit and a wrong ``tlast``, seen in ``STATUS``                    section 2
 testmode        ``clk`` and ``hclk`` stopped, every register on the shift clocks: the        scan clocks,
                 period of ``scan_clk_out``, one PILOT period in capture, a user-table write   shift hold
                 in shift that must not reach the macro
 ==============  ===========================================================================  ==============
+
+3.1 Slots judged against the symbols sent
+------------------------------------------
+
+Each of the four slots is one PILOT(0) of sector 0, with an outcome that
+fails no subband, and its DATA(0) with kind 0, so a drain. Before it, the
+bench writes Wiener profile 0, ``CFG_PROFILE`` 0 and ``CFG_SLOT`` (DMRS 2
+and 11) and waits for ``CFG_STATE`` 0x2. Every element carries QPSK of
+unit-amplitude axes (the pilots' signs in the tag) through a flat channel of
+3000 LSB per antenna and subband, with a gain drawn from 0.4 to 1.0 and a
+random phase, and Gaussian noise. The averaging profile has the real taps
+342, 341 and 341 at every position q. The unsmoothed profile has 1024 on the
+pilot's own tap and 0 on the others.
+
+The following table gives the four slots. Noise and interferer are rms per
+axis. The interferer is a complex Gaussian symbol per element on a fixed
+spatial signature of unit magnitude per antenna (INR 30 dB, SIR 20 dB).
+
+==========  ============  =========  =====  ==========  =================================  ====================
+Slot        Profile       COV_SHIFT  Noise  Interferer  Check                              Reference model
+==========  ============  =========  =====  ==========  =================================  ====================
+clean       averaging     10         14     none        EVM of every PRB under 2%          worst EVM 0.43%
+interferer  averaging     6          10     300         EVM of every PRB under 2%          worst EVM 0.48%
+unsmoothed  unsmoothed    10         100    none        EVM of every PRB under 5%          worst EVM 2.50%
+noisy       averaging     10         150    none        mean SINR offset within +-2 dB     offset -0.42 dB
+==========  ============  =========  =====  ==========  =================================  ====================
+
+The bench compares each equalized result with the symbol sent, 4096 per
+axis, and sums the error over the 156 data elements of each PRB. A PRB's EVM
+is the rms error over the rms symbol. Its SINR offset is 10 log10(V/16),
+with V decoded from the 12-bit code, plus 20 log10 of its EVM, and the mean
+is taken over the 204 PRBs. The bench prints the worst EVM, the mean EVM and
+the mean offset of each slot. It fails when a symbol file is missing or
+short, when a data element leaves as a reference or an erasure, when a PRB
+has other than 156 results or when fewer than four slots are judged.
+
+The limits follow from the noise. Noise of sigma LSB gives a PRB an EVM of
+sigma / (3000 |g|) over its four antenna gains g, at most sigma / 2400, so
+0.6% in the clean slot and 4.3% in the unsmoothed slot, whose channel
+estimate adds a twelfth of the noise power. The limits leave room for the
+spread of 156 elements and for the interferer's share, while a wrong solve
+gives tens of percent. The SINR offset limit is twice the 1 dB that the design
+specification, section 3.3, gives for the factor of step 7 at 100 to 200
+LSB of noise with the averaging profile, where the factor 12 read 6.3 to
+6.9 dB high.
+
+With the weight solve of commit 81961e1 the exact comparison passes and the
+four checks fail:
+
+==========  ================  ===============  =================
+Slot        Worst EVM         Mean EVM         Mean SINR offset
+==========  ================  ===============  =================
+clean       806.21%           40.97%           26.34 dB
+interferer  70.77%            18.11%           28.15 dB
+unsmoothed  39.53%            22.18%           42.77 dB
+noisy       7.22%             4.29%            6.62 dB
+==========  ================  ===============  =================
 
 The latency figure counts from an element's ``s_axis`` handshake to its
 ``m_axis`` handshake, with ``m_axis_tready`` high. The few elements taken

@@ -20,6 +20,7 @@ RMS = 2048.0
 END_NONE = 0
 END_CORE = 1
 END_FABRIC = 2
+END_IDLE = 3
 BEFORE = 0xFFFFFFFF
 RESET_CYCLES = 16
 BIST_PASS = 0x002
@@ -91,10 +92,8 @@ def wiener_quantize(coef):
     return out
 
 
-def profile_entries(profile, taps, design=None):
+def coefficient_writes(profile, coef):
     """AHB writes of the six entries of one profile."""
-    delay, sinr_db = PROFILES[profile] if design is None else design
-    coef = wiener_quantize(wiener_design(delay, sinr_db, taps))
     writes = []
     for q in range(6):
         entry = 32 * profile + q
@@ -103,9 +102,28 @@ def profile_entries(profile, taps, design=None):
     return writes
 
 
+def profile_entries(profile, taps, design=None):
+    delay, sinr_db = PROFILES[profile] if design is None else design
+    return coefficient_writes(profile, wiener_quantize(wiener_design(delay, sinr_db, taps)))
+
+
+def averaging_profile(taps):
+    """Equal real taps summing to 1.0 at every q: 342, 341, 341 for three."""
+    row = [(1024 // taps + int(t < 1024 % taps), 0) for t in range(taps)]
+    return [row] * 6
+
+
+def unsmoothed_profile(taps):
+    """1.0 on the pilot's own tap, 0 on the others."""
+    return [[(1024 if t == q - pm.window_start(q, taps) else 0, 0) for t in range(taps)] for q in range(6)]
+
+
 # ----------------------------------------------------------------------------
 # Channels
 # ----------------------------------------------------------------------------
+FLAT_AMPLITUDE = 3000.0
+FLAT_GAIN = (0.4, 1.0)
+
 def multipath(rng, delay, paths=6):
     delays = np.arange(paths) * 0.7 * delay
     power = np.exp(-delays / delay)
@@ -141,6 +159,34 @@ class SlotChannel:
         return y_i, y_q
 
 
+class FlatChannel:
+    """Flat gain per antenna and subband, white noise and an optional
+    interferer on a fixed spatial signature. Noise and interferer are rms
+    per axis, in LSB."""
+
+    def __init__(self, rng, noise, interferer=0.0):
+        self.rng = rng
+        gain = rng.uniform(FLAT_GAIN[0], FLAT_GAIN[1], (pm.ANTENNAS, pm.SUBBANDS))
+        phase = rng.uniform(0.0, 2.0 * np.pi, (pm.ANTENNAS, pm.SUBBANDS))
+        self.h = FLAT_AMPLITUDE * gain * np.exp(1j * phase)
+        self.signature = np.exp(2j * np.pi * rng.uniform(0.0, 1.0, pm.ANTENNAS))
+        self.noise = noise
+        self.interferer = interferer
+
+    def receive(self, carrier, symbols):
+        rng = self.rng
+        count = len(carrier)
+        y = self.h[:, np.asarray(carrier) // pm.SUBCARRIERS] * symbols
+        if self.interferer:
+            z = self.interferer * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
+            y = y + self.signature[:, None] * z
+        w = rng.standard_normal((pm.ANTENNAS, count)) + 1j * rng.standard_normal((pm.ANTENNAS, count))
+        y = y + self.noise * w
+        y_i = np.clip(np.round(y.real), -32768, 32767).astype(np.int64)
+        y_q = np.clip(np.round(y.imag), -32768, 32767).astype(np.int64)
+        return y_i, y_q
+
+
 def pack_elements(y_i, y_q):
     low = np.zeros(y_i.shape[1], dtype=np.uint64)
     high = np.zeros(y_i.shape[1], dtype=np.uint64)
@@ -162,12 +208,14 @@ class Segment:
         self.tuser = []
         self.tlast = []
         self.truth = []
+        self.place = []
         self.cfg = []
         self.lbt = []
         self.end = END_NONE
         self.reset_after = 0
         self.reset_cycles = 0
         self.bist = 0
+        self.judged = None
 
     def __len__(self):
         return len(self.tdata)
@@ -217,20 +265,21 @@ class Case:
             self.next_slot = None
         return len(self.seg)
 
-    def _append(self, tdata, tuser, tlast, truth, writes, start):
+    def _append(self, tdata, tuser, tlast, truth, place, writes, start):
         seg = self.seg
         seg.tdata.extend(tdata)
         seg.tuser.extend(tuser)
         seg.tlast.extend(tlast)
         seg.truth.append(truth)
+        seg.place.append(place)
         for offset, addr, data in writes:
             if offset >= len(tdata):
                 raise ValueError("write beyond the period")
             self._write(start + offset, addr, data)
 
-    def pilot(self, key, sector, fail=0, lbt_sector=None, kind=1, writes=(), rms=RMS, burst=()):
+    def pilot(self, key, sector, fail=0, lbt_sector=None, kind=1, writes=(), rms=RMS, burst=(), channel=None):
         start = self._period_start()
-        self.channels[key] = SlotChannel(self.rng, sector, rms)
+        self.channels[key] = SlotChannel(self.rng, sector, rms) if channel is None else channel
         channel = self.channels[key]
         n = np.arange(pm.PILOT_LEN)
         band = n & 3
@@ -247,7 +296,8 @@ class Case:
         tlast[-1] = 1
         self.seg.lbt.append((start, sector if lbt_sector is None else lbt_sector, fail))
         truth = np.full(pm.PILOT_LEN, -1)
-        self._append(pack_elements(y_i, y_q), tuser, tlast, truth, writes, start)
+        place = (band << 6) | ((index % pm.PILOTS) // 6)
+        self._append(pack_elements(y_i, y_q), tuser, tlast, truth, place, writes, start)
 
     def _burst(self, y_i, y_q, x):
         # Pulsed interferer on the pilots. Its LS estimate jumps between
@@ -277,7 +327,9 @@ class Case:
             tlast[-1] = 1
         if bad_tlast is not None:
             tlast[bad_tlast] = 1
-        self._append(pack_elements(y_i[:, :count], y_q[:, :count]), tuser, tlast, bits[:count], writes, start)
+        place = (band << 6) | (np.asarray(carriers)[n >> 2] // 12)
+        self._append(pack_elements(y_i[:, :count], y_q[:, :count]), tuser, tlast, bits[:count], place[:count],
+                     writes, start)
 
     def end_segment(self, end, cycles=RESET_CYCLES):
         seg = self.seg
@@ -297,6 +349,9 @@ class Case:
         truth = np.concatenate(seg.truth)
         seg.truth = [truth[:index + 1]]
         rest.truth = [truth[index + 1:]]
+        place = np.concatenate(seg.place)
+        seg.place = [place[:index + 1]]
+        rest.place = [place[index + 1:]]
         rest.cfg = [(e - index - 1, a, d, u) for e, a, d, u in seg.cfg if e != BEFORE and e > index]
         seg.cfg = [c for c in seg.cfg if c[0] == BEFORE or c[0] <= index]
         rest.lbt = [(s - index - 1, sec, f) for s, sec, f in seg.lbt if s > index]
@@ -408,6 +463,19 @@ def case_mbist_fault(taps):
     return case_mbist(taps, "mbist_fault", BIST_FAIL_64X256)
 
 
+def flat_slot(case, key, name, coef, noise, cov_shift=COV_SHIFT, interferer=0.0):
+    """After an idle core reset: profile 0, PILOT(0) of sector 0 over a flat
+    channel and its DATA(0) as a drain."""
+    case.end_segment(END_IDLE)
+    for addr, value in coefficient_writes(0, coef):
+        case.write(addr, value)
+    case.write(pm.REG_CFG_PROFILE, 0)
+    case.write(pm.REG_CFG_SLOT, cfg_slot(cov_shift=cov_shift))
+    case.pilot(key, 0, channel=FlatChannel(case.rng, noise, interferer))
+    case.data(key)
+    case.seg.judged = name
+
+
 def case_drain(taps):
     case = Case("drain", taps)
     case.setup(slot=cfg_slot(cov_shift=SATURATING_SHIFT))
@@ -419,6 +487,14 @@ def case_drain(taps):
     case.pilot(3, 3)
     case.data(2)
     case.data(3, truncate=8568)
+
+    # Slots judged against the symbols sent (INR 30 dB and SIR 20 dB for the
+    # interferer, 47 dB SNR for the clean slot)
+    averaging = averaging_profile(taps)
+    flat_slot(case, 10, "clean", averaging, 14.0)
+    flat_slot(case, 11, "interferer", averaging, 10.0, cov_shift=6, interferer=300.0)
+    flat_slot(case, 12, "unsmoothed", unsmoothed_profile(taps), 100.0)
+    flat_slot(case, 13, "noisy", averaging, 150.0)
     return case
 
 
@@ -476,7 +552,7 @@ def run_case(case, model=None):
     for number, seg in enumerate(case.segments):
         if number:
             previous = case.segments[number - 1].end
-            if previous == END_CORE:
+            if previous in (END_CORE, END_IDLE):
                 model.reset_core()
             elif previous == END_FABRIC:
                 model.reset_fabric()
@@ -526,7 +602,7 @@ def symbol_errors(seg, results):
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
-FILE_PATTERN = re.compile(r"^(counts|cfg|lbt|in|out|status)_\d+\.hex$")
+FILE_PATTERN = re.compile(r"^(counts|cfg|lbt|in|out|status|sym)_\d+\.hex$")
 
 
 def write_lines(path, lines, width):
@@ -558,8 +634,44 @@ def write_case(case, outcome, root):
                      for td, tu, tl in zip(seg.tdata, seg.tuser, seg.tlast)], 34)
         write_lines(os.path.join(folder, "out_%d.hex" % number),
                     ["%017x" % ((tl << 65) | (tu << 64) | td) for td, tu, tl in results], 17)
+        truth = np.concatenate(seg.truth) if seg.truth else np.zeros(0, dtype=np.int64)
+        place = np.concatenate(seg.place) if seg.place else np.zeros(0, dtype=np.int64)
+        write_lines(os.path.join(folder, "sym_%d.hex" % number),
+                    ["%04x" % (((p & 63) << 8) | ((p >> 6) << 6) | ((t >= 0) << 4) | max(t, 0))
+                     for t, p in zip(truth.tolist(), place.tolist())], 4)
         write_lines(os.path.join(folder, "status_%d.hex" % number),
                     ["%08x" % out["status"], "%08x" % (out["slot_count"] & 0xFFFF), "%08x" % seg.bist], 8)
+
+
+def sinr_value(code):
+    """V, in sixteenths, from the floating-point SINR code."""
+    if code < 256:
+        return code
+    return (code & 255) << (code >> 8)
+
+
+def slot_figures(seg, results):
+    """Worst EVM and mean SINR offset (reported minus measured, dB) over the
+    equalized PRBs of a segment."""
+    truth = np.concatenate(seg.truth)
+    place = np.concatenate(seg.place)
+    error = {}
+    for n, (word, _, _) in enumerate(results[:len(truth)]):
+        r = pm.unpack_result(word)
+        if truth[n] < 0 or r["ref"] or r["erased"]:
+            continue
+        sent_i = -4096 if truth[n] & 1 else 4096
+        sent_q = -4096 if truth[n] & 2 else 4096
+        key = int(place[n])
+        total, count, code = error.get(key, (0, 0, r["sinr"]))
+        error[key] = (total + (r["i"] - sent_i) ** 2 + (r["q"] - sent_q) ** 2, count + 1, code)
+    evm = []
+    offset = []
+    for total, count, code in error.values():
+        value = max(np.sqrt(total / (count * 2.0 * 4096 ** 2)), 1e-6)
+        evm.append(value)
+        offset.append(10.0 * np.log10(max(sinr_value(code), 1) / 16.0) + 20.0 * np.log10(value))
+    return max(evm), float(np.mean(offset)), len(evm)
 
 
 def summary(case, outcome):
@@ -578,10 +690,16 @@ def summary(case, outcome):
     trace = getattr(case, "model", None)
     trace = {} if trace is None else trace.trace
     saturated = ", ".join("%s %d" % item for item in sorted(trace.items())) or "none"
+    judged = ""
+    for seg, out in zip(case.segments, outcome):
+        if seg.judged:
+            worst, offset, prbs = slot_figures(seg, out["results"])
+            judged += "; %s: worst EVM %.2f%% over %d PRBs, SINR offset %+.2f dB" % (seg.judged, 100 * worst, prbs,
+                                                                                      offset)
     return ("%-13s segments %d, elements %d, results %d, erased %d, sector-slots %d "
-            "(PILOT %d, DATA %d), symbol errors %d of %d (%.2e), STATUS %s, saturated PRBs: %s"
+            "(PILOT %d, DATA %d), symbol errors %d of %d (%.2e), STATUS %s, saturated PRBs: %s%s"
             % (case.name, len(case.segments), elements, results, erased, pilots, pilots, datas,
-               errors, symbols, ser, status, saturated))
+               errors, symbols, ser, status, saturated, judged))
 
 
 def main(argv=None):

@@ -17,6 +17,8 @@ module prx_tb;
   localparam int MAX_PERIODS = 256;
   localparam int MAX_EVENTS  = 256;
   localparam int CREDITS     = 33;
+  localparam int PRBS        = 51;
+  localparam int PRB_DATA    = 156;
 
   localparam logic [15:0] ADDR_ID          = 16'h0000;
   localparam logic [15:0] ADDR_PROFILE     = 16'h0004;
@@ -42,6 +44,11 @@ module prx_tb;
   localparam int STATUS_SEQ   = 1;
   localparam int STATUS_FRAME = 2;
   localparam int STATUS_LBT   = 4;
+
+  localparam int END_NONE   = 0;
+  localparam int END_CORE   = 1;
+  localparam int END_FABRIC = 2;
+  localparam int END_IDLE   = 3;
 
   // ==========================================================================
   // Design under test
@@ -228,6 +235,7 @@ module prx_tb;
   logic [67:0]  out_mem [0:MAX_ELEM-1];
   logic [79:0]  cfg_mem [0:MAX_CFG-1];
   logic [7:0]   lbt_mem [0:MAX_LBT-1];
+  logic [15:0]  sym_mem [0:MAX_ELEM-1];
   logic [31:0]  in_counts [0:7];
   logic [31:0]  out_counts [0:7];
   int           segments = 0;
@@ -435,7 +443,177 @@ module prx_tb;
     end
     out_segment = segment;
     out_index = 0;
+    judge_start(segment);
     return 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Slots judged against the symbols sent
+  // ==========================================================================
+  // Segments 1 to 4 of the drain run each carry one slot of QPSK over a flat
+  // channel of 3000 LSB with antenna gains of 0.4 to 1.0. Noise of sigma LSB
+  // per axis gives a PRB an EVM of sigma / (3000 |g|), at most sigma / 2400:
+  // 0.6% in the clean slot and 4.3% in the unsmoothed one, its channel
+  // estimate included. The EVM limits leave room for the spread over 156
+  // elements and for the interferer's share, and a wrong solve gives tens of
+  // percent. The noisy slot is judged on its mean SINR offset alone.
+  localparam int  JUDGED          = 4;
+  localparam real OFFSET_LIMIT_DB = 2.0;
+
+  int  judged = -1;
+  int  judged_done = 0;
+  real prb_error [0:4*PRBS-1];
+  int  prb_count [0:4*PRBS-1];
+  logic [11:0] prb_code [0:4*PRBS-1];
+
+  function automatic int judged_slot(input int segment);
+    if (test_name == "drain" && segment >= 1 && segment <= JUDGED)
+      return segment - 1;
+    return -1;
+  endfunction
+
+  function automatic string judged_name(input int slot);
+    case (slot)
+      0: return "clean";
+      1: return "interferer";
+      2: return "unsmoothed";
+      default: return "noisy";
+    endcase
+  endfunction
+
+  // EVM limit of every PRB, or 0 where the SINR offset is judged
+  function automatic real judged_evm(input int slot);
+    case (slot)
+      0: return 0.02;
+      1: return 0.02;
+      2: return 0.05;
+      default: return 0.0;
+    endcase
+  endfunction
+
+  function automatic void judge_start(input int segment);
+    string name;
+    judged = judged_slot(segment);
+    if (judged < 0)
+      return;
+    for (int k = 0; k < 4 * PRBS; k++) begin
+      prb_error[k] = 0.0;
+      prb_count[k] = 0;
+      prb_code[k] = '0;
+    end
+    name = case_file("sym", segment);
+    if (!file_exists(name)) begin
+      fail($sformatf("missing symbol file %s", name));
+      judged = -1;
+      return;
+    end
+
+    // 16'hFFFF is no legal line, so a short file leaves it at the end
+    for (int n = 0; n < out_count; n++)
+      sym_mem[n] = 16'hFFFF;
+    if (out_count > 0)
+      $readmemh(name, sym_mem, 0, out_count - 1);
+    if (out_count == 0 || sym_mem[out_count - 1] == 16'hFFFF) begin
+      fail($sformatf("symbol file %s holds fewer than %0d lines", name, out_count));
+      judged = -1;
+    end
+  endfunction
+
+  function automatic void judge_result(input logic [65:0] word, input logic [15:0] sent);
+    int  slot;
+    real error_i;
+    real error_q;
+    if (sent == 16'hFFFF || sent[13:8] >= PRBS) begin
+      fail($sformatf("%s slot: symbol line %0d is %04h", judged_name(judged), out_index, sent));
+      return;
+    end
+    if (!sent[4])
+      return;
+    if (word[62] || word[63]) begin
+      fail($sformatf("%s slot: data element %0d left as a reference or erasure", judged_name(judged), out_index));
+      return;
+    end
+    slot = PRBS * int'(sent[7:6]) + int'(sent[13:8]);
+    error_i = real'($signed(word[15:0])) - (sent[0] ? -4096.0 : 4096.0);
+    error_q = real'($signed(word[31:16])) - (sent[1] ? -4096.0 : 4096.0);
+    prb_error[slot] = prb_error[slot] + error_i * error_i + error_q * error_q;
+    if (prb_count[slot] == 0)
+      prb_code[slot] = word[43:32];
+    else if (prb_code[slot] != word[43:32])
+      fail($sformatf("%s slot: SINR changes within PRB %0d of subband %0d", judged_name(judged), sent[13:8],
+                     sent[7:6]));
+    prb_count[slot] = prb_count[slot] + 1;
+  endfunction
+
+  // V in sixteenths from the 12-bit code
+  function automatic real sinr_value(input logic [11:0] code);
+    if (code < 12'd256)
+      return real'(code);
+    return real'(32'(code[7:0]) << code[11:8]);
+  endfunction
+
+  // Judges the slot once every result of its segment has been taken.
+  function automatic void judge_finish();
+    real evm;
+    real sinr;
+    real worst;
+    real evm_sum;
+    real offset;
+    real offset_sum;
+    real limit;
+    int  worst_slot;
+    int  prbs;
+    int  over;
+    if (judged < 0)
+      return;
+    worst = 0.0;
+    evm_sum = 0.0;
+    offset_sum = 0.0;
+    worst_slot = 0;
+    prbs = 0;
+    over = 0;
+    limit = judged_evm(judged);
+    for (int k = 0; k < 4 * PRBS; k++) begin
+      if (prb_count[k] != PRB_DATA) begin
+        fail($sformatf("%s slot: PRB %0d of subband %0d has %0d equalized results, not %0d", judged_name(judged),
+                       k % PRBS, k / PRBS, prb_count[k], PRB_DATA));
+        if (prb_count[k] == 0)
+          continue;
+      end
+      evm = $sqrt(prb_error[k] / (real'(prb_count[k]) * 2.0 * 4096.0 * 4096.0));
+      if (evm < 1.0e-6)
+        evm = 1.0e-6;
+      sinr = sinr_value(prb_code[k]);
+      if (sinr < 1.0)
+        sinr = 1.0;
+      offset = 10.0 * $log10(sinr / 16.0) + 20.0 * $log10(evm);
+      if (evm > worst) begin
+        worst = evm;
+        worst_slot = k;
+      end
+      if (limit > 0.0 && evm >= limit)
+        over = over + 1;
+      evm_sum = evm_sum + evm;
+      offset_sum = offset_sum + offset;
+      prbs = prbs + 1;
+    end
+    if (prbs == 0) begin
+      fail($sformatf("%s slot: no PRB was equalized", judged_name(judged)));
+      judged = -1;
+      return;
+    end
+    offset = offset_sum / prbs;
+    $display("%s slot: %0d PRBs, worst EVM %0.2f%% at PRB %0d of subband %0d, mean EVM %0.2f%%, mean SINR offset %0.2f dB",
+             judged_name(judged), prbs, 100.0 * worst, worst_slot % PRBS, worst_slot / PRBS, 100.0 * evm_sum / prbs,
+             offset);
+    if (limit > 0.0 && over > 0)
+      fail($sformatf("%s slot: %0d PRBs with an EVM of %0.0f%% or more, worst %0.2f%%", judged_name(judged), over,
+                     100.0 * limit, 100.0 * worst));
+    if (limit == 0.0 && (offset > OFFSET_LIMIT_DB || offset < -OFFSET_LIMIT_DB))
+      fail($sformatf("%s slot: mean SINR offset %0.2f dB is outside +-%0.1f dB", judged_name(judged), offset,
+                     OFFSET_LIMIT_DB));
+    judged_done = judged_done + 1;
+    judged = -1;
   endfunction
 
   // ==========================================================================
@@ -500,7 +678,7 @@ module prx_tb;
     if (in_global < MAX_ELEM)
       element_waited[in_global] = 1'b0;
     in_global = in_global + 1;
-    if (dummy || (in_end == 1 && in_trigger)) begin
+    if (dummy || (in_end == END_CORE && in_trigger)) begin
       in_lost = in_lost + 1;
       if (!dummy)
         in_index = in_index + 1;
@@ -592,6 +770,8 @@ module prx_tb;
       fail($sformatf("extra result %0d of segment %0d: %s", out_index, out_segment, result_text(word)));
     end else begin
       expect_word = out_mem[out_index][65:0];
+      if (judged >= 0)
+        judge_result(word, sym_mem[out_index]);
       if (word !== expect_word) begin
         mismatches = mismatches + 1;
         mismatch_bits = mismatch_bits | (word ^ expect_word);
@@ -608,7 +788,7 @@ module prx_tb;
     end
     out_index = out_index + 1;
     out_global = out_global + 1;
-    if (out_index == out_count && out_end == 2)
+    if (out_index == out_count && out_end == END_FABRIC)
       void'(load_output(out_segment + 1));
   endfunction
 
@@ -755,12 +935,12 @@ module prx_tb;
       drive_s_dummy = 1'b0;
       if (credit_gap > 0)
         credit_gap = credit_gap - 1;
-      else if (in_go && in_index < in_count && (in_end != 1 || !in_trigger)) begin
+      else if (in_go && in_index < in_count && (in_end != END_CORE || !in_trigger)) begin
         if (!(period_pos == 0 && cfg_queue_rd != cfg_queue_wr)) begin
           drive_s_valid = 1'b1;
           drive_s_word = in_mem[in_index];
         end
-      end else if (in_go && in_end == 1 && in_trigger && lost_offer) begin
+      end else if (in_go && in_end == END_CORE && in_trigger && lost_offer) begin
         drive_s_valid = 1'b1;
         if (in_index < in_count)
           drive_s_word = in_mem[in_index];
@@ -1374,8 +1554,10 @@ module prx_tb;
 
   task automatic core_reset_in_stream(input int segment);
     bit core_left;
+    bit idle;
     int reset_cycles;
     reset_cycles = int'(in_counts[6]);
+    idle = (in_end == END_IDLE);
     traffic_pause = 1'b1;
     wait (!traffic_busy);
 
@@ -1386,7 +1568,15 @@ module prx_tb;
       if (ahb_ours)
         $display("core reset with the write to %04h in flight", cfg_queue_addr[cfg_queue_rd % MAX_CFG]);
     end
-    lost_offer = 1'b1;
+
+    // an idle reset waits for every result and checks the segment's end
+    if (idle) begin
+      wait (cfg_queue_wr == cfg_queue_rd && out_index >= out_count);
+      judge_finish();
+      check_status("STATUS before an idle core reset", status_must(out_global), status_may());
+      expect_read(ADDR_SLOT_COUNT, 32'(data_done_in), 32'h0000_FFFF, "SLOT_COUNT before an idle core reset");
+    end
+    lost_offer = !idle;
     core_reset_assert();
 
     // next segment, its LBT outcome offered while the reset lasts
@@ -1412,6 +1602,10 @@ module prx_tb;
     if (core_left) begin
       wait_core_ready("core reset in the stream");
       early_writes(1'b0, core_left);
+    end
+    if (idle) begin
+      wait_core_ready("idle core reset");
+      wait_config_loaded("after an idle core reset");
     end
     in_go = 1'b1;
     fork
@@ -1483,11 +1677,11 @@ module prx_tb;
     in_go = 1'b1;
     segment = 0;
     forever begin
-      if (in_end == 0) begin
+      if (in_end == END_NONE) begin
         wait (in_index >= in_count);
         break;
       end
-      if (in_end != 1 && in_end != 2) begin
+      if (!(in_end inside {END_CORE, END_FABRIC, END_IDLE})) begin
         fail($sformatf("segment %0d has an unknown end %0d", segment, in_end));
         return;
       end
@@ -1496,10 +1690,10 @@ module prx_tb;
         return;
       end
       wait (in_trigger);
-      if (in_end == 1)
-        core_reset_in_stream(segment);
-      else
+      if (in_end == END_FABRIC)
         fabric_reset_in_stream(segment);
+      else
+        core_reset_in_stream(segment);
       segment = segment + 1;
     end
     segments = segment + 1;
@@ -1514,6 +1708,7 @@ module prx_tb;
         break;
       end
     end
+    judge_finish();
     in_go = 1'b0;
     repeat (300) @(posedge clk);
     if (lbt_index != lbt_count)
@@ -2318,6 +2513,9 @@ module prx_tb;
       if (test_name == "fabric_reset")
         for (int d = 0; d < 4; d++)
           fabric_reset_with_access(d[0], 2 * d);
+
+      if (test_name == "drain" && judged_done != JUDGED)
+        fail($sformatf("%0d of %0d slots were judged against the symbols sent", judged_done, JUDGED));
     end
 
     finished = 1'b1;
