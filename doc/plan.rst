@@ -230,10 +230,10 @@ The factor 21 of step 7 makes V estimate the SINR of the equalized elements
 rather than h^H R^-1 h. The residuals r of section 3.2 carry only
 part of each tone's noise (2/3 for the 3-tap averaging profile), and the
 inverse of a covariance summed from 12 correlated residuals of four antennas
-reads high by about 5 dB more. With the factor 12 in its place, V read 6.3
-to 6.9 dB above -20 log10(EVM) of the equalized elements in the reference
-model at 100 to 200 LSB of noise per axis, with the averaging profile;
-21/8 = 12 * 10^(-0.66) takes the mean offset to within 1 dB there. A
+reads high by about 5 dB more. With the factor 12 in its place, V read
+6.62 dB above -20 log10(EVM) of the equalized elements, on average over the
+PRBs of the bench's noisy slot (150 LSB of noise per axis, averaging
+profile), and with 21/8 = 12 * 10^(-0.66) it reads 0.42 dB below (R48). A
 profile that keeps more of the noise in its residuals reads lower. A
 profile without smoothing leaves no residual, so C = 0 and V then reads the
 bound that the loading sets. Where the noise is only a few LSBs of C

@@ -61,6 +61,9 @@ R45    prx_part   3, 3fe8251    GDS, base              -7.0       -0.019      +2
 R45    prx_part   3, 30859ea    ECO                    +7.8       0           +7.5    0         0      76,195    ``r45_partition_tree_in_flow.rst``
 R46    prx_top    3, d378650    global routing         +10.4      0           +8.9    0         n/a    n/a       ``r46_top_grt_slew_split.rst``
 R46    prx_part   3, 8c79f80    ECO, sign-off run      -3.3       -0.003      +7.7    0         0      76,199    ``r46_top_grt_slew_split.rst``
+R47    prx_part   3, d4dd72a    ECO, sign-off run      +0.4       0           +7.8    0         0      76,181    ``r47_partition_signoff_top_eco.rst``
+R47    prx_top    3, cb24c80    ECO round 1            -22.1      -0.653      +5.7    0         0      n/a       ``r47_partition_signoff_top_eco.rst``
+R48    prx_part   3, c70d9a2    ECO, sign-off run      +0.4       0           +7.8    0         0      76,175    ``r48_solver_mend_partition_rebuild.rst``
 =====  =========  ============  =====================  =========  ==========  ======  ========  =====  ========  ==========================================
 
 R03 and R04 ran on the working sources before the first commit of the

@@ -57,7 +57,7 @@ command.
 | Utilization | 53%, die at most 160,000 um2 | the block 54.35% of its core after routing, die 159,535.5 um2; partition 59.92% of its core, die 32,529.7 um2 | `flow/check_floorplan.py` on the final databases; partition sign-off run |
 | Channels | at most 12 um | 10.58 um west and east; 10.80 um beside the spine | `flow/check_floorplan.py` on the final databases; R34 |
 | SLVT share | at most 35% of cells | 27.46% (partition), 8.26% (top) | `scripts/flat_checks.py` |
-| Hold buffers | under 10% of cell area | 4.63% (partition), 8.87% (top) | `scripts/flat_checks.py` |
+| Hold buffers | under 10% of cell area | 4.63% (partition), 8.87% (top), counting the resizer's hold buffers alone; the top ECO's test-mode delay cells were left out | `scripts/flat_checks.py` |
 | Scan shift and memory BIST on netlists | pass on the final netlists | all 16 chains with the stagger, the BIST run and the BIST run with a stuck bit pass | `scripts/netlist_sim.py all` |
 | Size | about 128,000 instances | 310,201 cells after synthesis, the partition's 69,077 four times and the top's 33,893 (missed; the products cost 550 to 700 cells each) | both sign-off runs |
 | Static drop, partition | 0.4% at 1.0 times power | 0.223% VDD, 0.216% VSS | partition sign-off run |
@@ -83,7 +83,8 @@ gate removed for the enable's miss after the tree in R33), the core
 leaving scan test in reset with the stream outputs gated by the resets
 (the test-mode gate-level run of R28), and the solver capturing the
 partitions' read data in registers with nothing in front (flat timing of
-R30).
+R30), and the weight solve's arithmetic (design specification, section
+3.3, R48).
 
 Closed: the specification and interface, the bit-accurate reference model,
 the whole RTL at full size, the self-checking testbench with its twelve
@@ -132,6 +133,23 @@ flow's script on the release's top as far as legalization. The top is
 now routed on R47's partition with no router violation; its ECO variant
 on that partition has not been run to its end, so the top on the main
 line has no sign-off run (R47, section 3).
+
+The weight solve on the main line differs from release 1.0. A is loaded
+with four LSBs of C, b is shifted by 5 bits, f, s and u are wider, and the
+SINR factor is 21/8, so that clean, interfered and unsmoothed slots are
+equalized with an EVM of at most 2.5% and the SINR field reads the
+equalized elements' SINR within 0.5 dB on a noisy slot. The bench's drain
+run judges four such slots against the symbols sent (R48). The shift
+constraints of both levels now hold only the scan flip-flops' SE pins, so
+that the registers behind the clock gates are timed in shift, and capture
+leaves the scan enables free. The partition, whose RTL did not change,
+was rebuilt on them from an empty build folder, and its ECO gave setup
++0.4 ps at SS and hold +7.8 ps at FF again. Its sign-off run on them passed
+the slack check in every mode (shift hold +7.8 ps at FF). The hold share now
+counts every cell that a hold repair of any mode inserts: 4.11% on the
+partition. The top has not been laid out on the new solver, so the
+figures of the top above are those of release 1.0 (R48,
+`runs/r48_solver_mend_partition_rebuild.rst`).
 
 The post-route ECO stage (`make prx_part-eco`, `make prx_top-eco`) repairs
 setup and hold on a routed database and reroutes the changed nets as the
