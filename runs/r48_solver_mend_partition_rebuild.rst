@@ -86,7 +86,7 @@ registers behind the gates in shift. Its slack check passed all 72 items:
   capture  SS setup +1119.0 ps, hold +19.2 ps; FF setup +1247.0 ps, hold +7.8 ps
 
 The worst shift hold at FF runs from u_pctrl.wb_data_q[91] to
-wb_data_q[80], a register behind a clock gate. The checks that had ended
+wb_data_q[80]. The checks that had ended
 when this record was written (structure, grid, design, equiv, lvs,
 crossings, macros, electrical, slack, corners, power, ir) passed; the run's
 verdict is not given here.
