@@ -85,13 +85,20 @@ testmode        ``clk`` and ``hclk`` stopped, every register on the shift clocks
                 in shift that must not reach the macro
 ==============  ===========================================================================  ==============
 
+The latency figure counts from an element's ``s_axis`` handshake to its
+``m_axis`` handshake, with ``m_axis_tready`` high. The few elements taken
+just before an ingress wait are left out, because they are held behind the
+waiting element while weights or a pass are not ready. After a reset these
+are the last pilots of PILOT(1), held while the first slot is solved (about
+25,000 cycles in the workload run).
+
 3.1 Slots judged against the symbols sent
 ------------------------------------------
 
 Each of the four slots is one PILOT(0) of sector 0, with an outcome that
-fails no subband, and its DATA(0) with kind 0, so a drain. Before it, the
-bench writes Wiener profile 0, ``CFG_PROFILE`` 0 and ``CFG_SLOT`` (DMRS 2
-and 11) and waits for ``CFG_STATE`` 0x2. Every element carries QPSK of
+fails no subband, and its DATA(0) with kind 0, which is a drain. Before it,
+the bench writes Wiener profile 0, ``CFG_PROFILE`` 0 and ``CFG_SLOT`` (DMRS
+2 and 11) and waits for ``CFG_STATE`` 0x2. Every element carries QPSK of
 unit-amplitude axes (the pilots' signs in the tag) through a flat channel of
 3000 LSB per antenna and subband, with a gain drawn from 0.4 to 1.0 and a
 random phase, and Gaussian noise. The averaging profile has the real taps
@@ -100,7 +107,8 @@ pilot's own tap and 0 on the others.
 
 The following table gives the four slots. Noise and interferer are rms per
 axis. The interferer is a complex Gaussian symbol per element on a fixed
-spatial signature of unit magnitude per antenna (INR 30 dB, SIR 20 dB).
+spatial signature of unit magnitude per antenna (INR 30 dB, SIR 20 dB). The
+last column gives the figure of the reference model's own results.
 
 ==========  ============  =========  =====  ==========  =================================  ====================
 Slot        Profile       COV_SHIFT  Noise  Interferer  Check                              Reference model
@@ -120,18 +128,19 @@ the mean offset of each slot. It fails when a symbol file is missing or
 short, when a data element leaves as a reference or an erasure, when a PRB
 has other than 156 results or when fewer than four slots are judged.
 
-The limits follow from the noise. Noise of sigma LSB gives a PRB an EVM of
-sigma / (3000 |g|) over its four antenna gains g, at most sigma / 2400, so
-0.6% in the clean slot and 4.3% in the unsmoothed slot, whose channel
-estimate adds a twelfth of the noise power. The limits leave room for the
-spread of 156 elements and for the interferer's share, while a wrong solve
-gives tens of percent. The SINR offset limit is twice the 1 dB that the design
-specification, section 3.3, gives for the factor of step 7 at 100 to 200
-LSB of noise with the averaging profile, where the factor 12 read 6.3 to
-6.9 dB high.
+The limits follow from the noise. Noise of sigma LSB per axis gives a PRB an
+EVM of sigma / (3000 n), where n is the norm of its four antenna gains and
+at least 0.8. That is at most 0.6% in the clean slot and 4.3% in the
+unsmoothed slot, whose channel estimate adds a twelfth of the noise power.
+The limits leave room for the spread of 156 elements and for the
+interferer's share, while a wrong solve gives tens of percent. The SINR
+offset limit of 2 dB is near the spread of the per-PRB SINR estimate
+(about 2.2 dB), while the factor 12 of the old arithmetic read 6.6 dB high
+on this slot.
 
-With the weight solve of commit 81961e1 the exact comparison passes and the
-four checks fail:
+With the RTL and model of commit 81961e1, before the weight solve's loading
+and SINR factor were changed, the exact comparison passes and all four
+checks fail. The following table gives the figures of that run.
 
 ==========  ================  ===============  =================
 Slot        Worst EVM         Mean EVM         Mean SINR offset
@@ -141,13 +150,6 @@ interferer  70.77%            18.11%           28.15 dB
 unsmoothed  39.53%            22.18%           42.77 dB
 noisy       7.22%             4.29%            6.62 dB
 ==========  ================  ===============  =================
-
-The latency figure counts from an element's ``s_axis`` handshake to its
-``m_axis`` handshake, with ``m_axis_tready`` high. The few elements taken
-just before an ingress wait are left out, because they are held behind the
-waiting element while weights or a pass are not ready. After a reset these
-are the last pilots of PILOT(1), held while the first slot is solved (about
-25,000 cycles in the workload run).
 
 4 Other checks
 ==============

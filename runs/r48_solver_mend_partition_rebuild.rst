@@ -19,7 +19,7 @@ the RTL and model of 81961e1 all four failed:
 
 ::
 
-  clean slot: 204 PRBs, worst EVM 806.21% at PRB 40 of subband 2, mean EVM 40.97%, mean SINR offset 25.75 dB
+  clean slot: 204 PRBs, worst EVM 806.21% at PRB 40 of subband 2, mean EVM 40.97%, mean SINR offset 26.34 dB
   interferer slot: 204 PRBs, worst EVM 70.77% at PRB 32 of subband 1, mean EVM 18.11%, mean SINR offset 28.15 dB
   unsmoothed slot: 204 PRBs, worst EVM 39.53% at PRB 24 of subband 1, mean EVM 22.18%, mean SINR offset 42.77 dB
   noisy slot: 204 PRBs, worst EVM 7.22% at PRB 40 of subband 1, mean EVM 4.29%, mean SINR offset 6.62 dB

@@ -763,6 +763,8 @@ module prx_solver (
     s4_i     <= s3_i;
     s4_k     <= s3_k;
     s4_shift <= s3_shift[3:0];
+
+    // Coarse shift select of S4
     case (s3_shift[5:4])
       2'd0:    s4_coarse <= 3'b001;
       2'd1:    s4_coarse <= 3'b010;

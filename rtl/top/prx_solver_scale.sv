@@ -27,8 +27,8 @@ module prx_solver_scale (
   logic               fits;
   logic signed [29:0] limit;
 
-  // The coarse step is a one-hot select of 0, 16 or 32 bits, decoded a
-  // stage ahead, so shifts up to 47 take no more levels than 0 to 31 did.
+  // The coarse step is a one-hot select of 0, 16 or 32 bits, decoded in
+  // S3, so shifts up to 47 need a single select level here.
   always_comb begin
     by16           = value >>> 16;
     by32           = value >>> 32;
