@@ -86,10 +86,9 @@ registers behind the gates in shift. Its slack check passed all 72 items:
   capture  SS setup +1119.0 ps, hold +19.2 ps; FF setup +1247.0 ps, hold +7.8 ps
 
 The worst shift hold at FF runs from u_pctrl.wb_data_q[91] to
-wb_data_q[80]. The checks that had ended
-when this record was written (structure, grid, design, equiv, lvs,
-crossings, macros, electrical, slack, corners, power, ir) passed; the run's
-verdict is not given here.
+wb_data_q[80]. The run ended in 56 minutes with::
+
+  SIGNOFF PASS prx_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 3 Not run
 =========
