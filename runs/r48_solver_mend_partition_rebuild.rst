@@ -86,7 +86,7 @@ registers behind the gates in shift. Its slack check passed all 72 items:
   capture  SS setup +1119.0 ps, hold +19.2 ps; FF setup +1247.0 ps, hold +7.8 ps
 
 The worst shift hold at FF runs from u_pctrl.wb_data_q[91] to
-wb_data_q[80]. The run ended in 56 minutes with::
+wb_data_q[80]. The run took 2 h 9 min, beside the top flow for its first 80 minutes, and ended with::
 
   SIGNOFF PASS prx_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
