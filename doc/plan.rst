@@ -222,8 +222,9 @@ eigenvalue by at most 2.62 LSBs (half an LSB on each real value of a row),
 so A stays positive definite with its smallest eigenvalue at least
 1.38 * 2^nA, whatever COV_SHIFT is. From that bound the magnitudes of f,
 b_i, s and u stay below 2^24, 2^19, 2^28 and 2^28, and g below 2^44, for
-every C and h, so the saturations of steps 3 and 4 set register widths and
-never act. The shift of b by 5 bits keeps b within 20 bits. u and g carry
+every h and every C that the pass writes without saturating, so the
+saturations of steps 3 and 4 act only on a saturated C, which breaks the
+bound. The shift of b by 5 bits keeps b within 20 bits. u and g carry
 the same scale, so W does not depend on it.
 
 The factor 21 of step 7 makes V estimate the SINR of the equalized elements

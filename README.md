@@ -146,8 +146,8 @@ leaves the scan enables free. The partition, whose RTL did not change,
 was rebuilt on them from an empty build folder, and its ECO gave setup
 +0.4 ps at SS and hold +7.8 ps at FF again. Its sign-off run on them gave
 `SIGNOFF PASS prx_part: 28 passed` (shift hold +7.8 ps at FF). The hold share now
-counts every cell that a hold repair of any mode inserts: 4.11% on the
-partition. The top has not been laid out on the new solver, so the
+counts hold cells by the step that inserts them, the ECO's test-mode step
+included: 4.11% on the partition. The top has not been laid out on the new solver, so the
 figures of the top above are those of release 1.0 (R48,
 `runs/r48_solver_mend_partition_rebuild.rst`).
 
