@@ -46,10 +46,18 @@ module prx_egress
   logic [OUT_BITS-1:0] merge_result_q;
   logic                load;
   logic                out_enable;
+  (* keep *)
   logic [19:0]         head_tag;
+  (* keep *)
   logic [OUT_BITS-1:0] head_result;
+  (* keep *)
+  logic [5:0]          complete_hold;
+  (* keep *)
+  logic [5:0]          complete_take;
   logic                out_valid_q;
   logic [63:0]         out_data_q;
+  (* keep *)
+  logic [63:0]         out_next;
   logic                out_user_q;
   logic                out_last_q;
   logic                pop_q;
@@ -125,14 +133,21 @@ module prx_egress
       result_write_q <= result_write_q + {4'd0, merge_valid_q};
       read_select_q  <= load ? {read_select_q[30:0], read_select_q[31]} : read_select_q;
       waiting_q      <= waiting_q + {5'd0, tag_valid} - {5'd0, result_valid};
-      complete_q     <= complete_q + {5'd0, merge_valid_q} - {5'd0, load};
+      complete_q     <= load ? complete_take : complete_hold;
     end
+
+  // The count with and without a word taken, so that load, which follows
+  // m_axis_tready, only selects between them
+  assign complete_hold = complete_q + {5'd0, merge_valid_q};
+  assign complete_take = complete_hold - 6'd1;
 
   // ==========================================================================
   // Output register
   // ==========================================================================
 
-  // One-hot read select, an AND-OR tree rather than a binary multiplexer
+  // One-hot read select, an AND-OR tree rather than a binary multiplexer.
+  // Its outputs are kept nets, so that synthesis does not merge the enables
+  // that follow m_axis_tready into the tree's leaves.
   always_comb begin
     head_tag    = '0;
     head_result = '0;
@@ -157,10 +172,17 @@ module prx_egress
   // missed its enable by 132.7 ps after the tree (R33).
   assign out_enable = ~out_valid_q | m_axis_tready;
 
-  // Reference and erased results leave with I, Q and SINR zero
+  // Reference and erased results leave with I, Q and SINR zero. The next
+  // word is a kept net and its zeroing a mask, so that synthesis keeps the
+  // enable multiplexer at the register: m_axis_tready arrives 380 ps into
+  // the cycle at the east edge, and folded into the read tree as a
+  // synchronous reset and an enable term it started a chain of six gates.
+  assign out_next = {head_tag[17:16], 2'd0, head_tag[15:0],
+                     head_result & {OUT_BITS{~(head_tag[17] | head_tag[16])}}};
+
   always_ff @(posedge clk)
     if (out_enable)
-      out_data_q <= {head_tag[17:16], 2'd0, head_tag[15:0], (head_tag[17] | head_tag[16]) ? 44'd0 : head_result};
+      out_data_q <= out_next;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
