@@ -288,7 +288,12 @@ $(eval $(call flow_level_stages,prx_top,$$(FLOW_TOP_ORFS),$(FLOW_TOP_RESULT),\
 FLOW_ECO_ARGS_prx_part = ECO_FULL_REROUTE=1 ECO_ROUNDS=3 ECO_SLEW_LIMIT='320 12' \
                          ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_L
 
-FLOW_ECO_ARGS_prx_top = ECO_LEVEL_TCL=prx_top_eco.tcl ECO_PART_CLOCK_STEP=28 ECO_FULL_REROUTE=1 \
+# The top runs one round: in R49 its first round met setup (+25.8 ps at SS)
+# and hold (+3.7 ps at FF) after the reroute, and a second round, which
+# would judge the round's 6 test-mode delay cells in their modes' own
+# sessions, costs another whole detailed route (40 minutes); the sign-off
+# run judges those modes.
+FLOW_ECO_ARGS_prx_top = ECO_LEVEL_TCL=prx_top_eco.tcl ECO_ROUNDS=1 ECO_PART_CLOCK_STEP=28 ECO_FULL_REROUTE=1 \
                         ECO_TEST_MODES='shift constraints/prx_top_shift.sdc \
                           capture constraints/prx_top_capture.sdc' \
                         ECO_SLEW_LIMIT='320 12' ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_L \

@@ -380,14 +380,20 @@ proc eco_slew_split { round limit_ps margin_pct buffer_cell } {
       continue
     }
 
-    # The far loads, those past half way from the driver's slew to the limit
+    # The far loads, those past half way from the driver's slew to the limit.
+    # A load on a dont_touch cell, such as an earlier round's split buffer,
+    # stays on its net: moving it stops the round with ODB-0370, as the
+    # top's second round did in R49 on eco_slew_buffer_1_0.
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     set far {}
     set x 0
     set y 0
     foreach pin $loads {
+      set iterm [sta::sta_to_db_pin $pin]
+      if { [[$iterm getInst] isDoNotTouch] } {
+        continue
+      }
       if { [eco_pin_slew $pin] > ($threshold + $driver_slew) / 2.0 } {
-        set iterm [sta::sta_to_db_pin $pin]
         lappend far $iterm
         lassign [eco_load_location $iterm] load_x load_y
         incr x $load_x

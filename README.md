@@ -176,7 +176,7 @@ The following table gives the main targets.
 | `make bench` | `signoff run --only lock,design,bench` on the top |
 | `make prx_part-check`, `make prx_top-check` | each level through global placement, with the floorplan and scan checks |
 | `make prx_part-gds`, `make prx_top-gds` | each level through clock tree, routing, final report and GDS; every stage is kept and redone only when its inputs' content changes |
-| `make prx_part-eco`, `make prx_top-eco` | setup and hold repair on each level's routed database, with the changed nets rerouted and extracted, as the variant `eco` with its own GDS. It fails on router violations or on timing worse than the base. `ECO_ROUNDS` (default 2) bounds the rounds, and `make prx_part-eco-final-report` gives the variant's final report |
+| `make prx_part-eco`, `make prx_top-eco` | setup and hold repair on each level's routed database, with the changed nets rerouted and extracted, as the variant `eco` with its own GDS. It fails on router violations or on timing worse than the base. `ECO_ROUNDS` bounds the rounds (the partition up to three, the top one), and `make prx_part-eco-final-report` gives the variant's final report |
 | `make signoff` | both levels to GDS, the whole sign-off run of each with `--record`, the project's own checks and the hand-off views; hours, outside CI (use `make -k`) |
 | `make netlist-sim` | scan shift through all 16 chains with the stagger, and the bench's BIST runs, on the final netlists |
 | `make handoff` | GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDCs of both levels in `build/handoff/` |
