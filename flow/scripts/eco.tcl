@@ -264,6 +264,14 @@ proc eco_slew_candidates { master_name } {
   return [lmap item [lsort -integer -index 0 $candidates] { lindex $item 1 }]
 }
 
+# A net of the clock tree is the tree's to mend: R49's top split
+# clknet_4_0_0_clk_core_regs, a trunk net with one data load, and left its
+# new buffer's input at 695 ps
+proc eco_is_clock_net { net } {
+  set db_net [sta::sta_to_db_net $net]
+  return [expr { $db_net != "NULL" && [$db_net getSigType] == "CLOCK" }]
+}
+
 proc eco_slew_repair { limit_ps margin_pct { rounds 1 } } {
   set block [ord::get_db_block]
   set_max_transition [expr { $limit_ps * (1.0 - $margin_pct / 100.0) }] [current_design]
@@ -284,7 +292,7 @@ proc eco_slew_repair { limit_ps margin_pct { rounds 1 } } {
         continue
       }
       set net [get_nets -quiet -of_objects $pin]
-      if { $net == "" } {
+      if { $net == "" || [eco_is_clock_net $net] } {
         continue
       }
       foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
@@ -371,6 +379,9 @@ proc eco_slew_split { round limit_ps margin_pct buffer_cell } {
   set count 0
   foreach net_name $nets {
     set net [get_nets $net_name]
+    if { [eco_is_clock_net $net] } {
+      continue
+    }
     set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
     if { [llength $drivers] != 1 || [llength [get_ports -quiet -of_objects $net]] > 0 } {
       continue
