@@ -64,6 +64,7 @@ R46    prx_part   3, 8c79f80    ECO, sign-off run      -3.3       -0.003      +7
 R47    prx_part   3, d4dd72a    ECO, sign-off run      +0.4       0           +7.8    0         0      76,181    ``r47_partition_signoff_top_eco.rst``
 R47    prx_top    3, cb24c80    ECO round 1            -22.1      -0.653      +5.7    0         0      n/a       ``r47_partition_signoff_top_eco.rst``
 R48    prx_part   3, c70d9a2    ECO, sign-off run      +0.4       0           +7.8    0         0      76,175    ``r48_solver_mend_partition_rebuild.rst``
+R49    prx_top    3, 21d4628    ECO, one round         +25.8      0           +3.7    0         0      49,384    ``r49_top_new_solver_layout.rst``
 =====  =========  ============  =====================  =========  ==========  ======  ========  =====  ========  ==========================================
 
 R03 and R04 ran on the working sources before the first commit of the

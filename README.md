@@ -83,8 +83,10 @@ gate removed for the enable's miss after the tree in R33), the core
 leaving scan test in reset with the stream outputs gated by the resets
 (the test-mode gate-level run of R28), and the solver capturing the
 partitions' read data in registers with nothing in front (flat timing of
-R30), and the weight solve's arithmetic (design specification, section
-3.3, R48).
+R30), the weight solve's arithmetic (design specification, section
+3.3, R48), and the egress read tree and next output word kept as nets, so
+that synthesis keeps the output register's enable at the register (R49;
+proved equivalent to the RTL before it).
 
 Closed: the specification and interface, the bit-accurate reference model,
 the whole RTL at full size, the self-checking testbench with its twelve
@@ -99,11 +101,13 @@ handoff`), the netlist simulations and drop maps on the release databases,
 the chain map, and CI with mutants, coverage and the block's outline
 check.
 
-Open, each with its figure in `signoff/pending`: the top's setup at SS
-(-13.2 ps), its hold in shift and capture at FF (-3.0 ps) and its slew on
-11 pins (352.7 ps against 320 ps), all from the release run; the clock
-skew over both levels (144.2 ps at SS) and within shift groups 0 to 3
-(91.7 ps at SS); the size against the estimate; one equivalent mutant.
+Open, each with its figure in `signoff/pending`: on the main line, the
+top's slew on one ECO buffer's input (695.4 ps against 320 ps) and its
+clock-pin slew at TT on 71 pins (82.3 ps against 60 ps), from R49's
+sign-off run; the partition's sign-off run, which predates the egress
+change; the clock skew over both levels and within the shift groups, and
+flat timing, which pass at SS on R49 and are not yet judged at FF; the
+size against the estimate; one equivalent mutant.
 
 ## After release 1.0
 
@@ -123,16 +127,22 @@ hold +7.8 ps at FF and the worst slew 308.7 ps against 320 ps (R47,
 timing alone and do not judge slew after the reroute; the sign-off run
 judged it.
 
-The top on the main line passes global routing since R46, which found
-why it stopped in R45 (a database swap that left the estimator's state
-inconsistent, then a repeater in the east channel out of the placer's
-reach). The top's ECO steps (partition clock pins on extracted
-parasitics, hold in the shift and capture modes one corner a session,
-slew sizing and splits, setup repair with 35 ps of margin) ran in the
-flow's script on the release's top as far as legalization. The top is
-now routed on R47's partition with no router violation; its ECO variant
-on that partition has not been run to its end, so the top on the main
-line has no sign-off run (R47, section 3).
+The top is laid out on the main line (R49,
+`runs/r49_top_new_solver_layout.rst`, picture
+`runs/r49_prx_top_route.png`). Its ECO met timing in one round, setup
++25.8 ps at SS and hold +3.7 ps at FF on the flow's extraction, with 6
+test-mode delay cells. Its sign-off run gave `SIGNOFF FAIL prx_top (not signed off): 25 passed; failed: slack, clocks, levels; open: electrical`. Slack
+passed in all four modes at every corner (setup +25.8 ps at SS, hold +3.7 ps at FF);
+the slack check failed only on four open items that no longer had a
+miss under them, which are now removed. Slew is open on an ECO buffer's input, 695.4 ps
+against 320 ps: the ECO had split a clock-tree net. The clocks check
+failed on clock-pin slew at TT on 71 register pins of the egress FIFO, 82.3 ps
+against 60 ps. The levels check failed because the partition's sign-off run
+predates the egress change, which that run reads through the top's
+bench. The ECO now leaves clock nets alone (commit d926036), but
+that change has not yet run on a layout. The R49 databases come from the
+ECO of commit 21d4628, called with the flow's ORFS command lines because
+`make` would first rerun the partition's ECO.
 
 The weight solve on the main line differs from release 1.0. A is loaded
 with four LSBs of C, b is shifted by 5 bits, f, s and u are wider, and the
@@ -147,9 +157,29 @@ was rebuilt on them from an empty build folder, and its ECO gave setup
 +0.4 ps at SS and hold +7.8 ps at FF again. Its sign-off run on them gave
 `SIGNOFF PASS prx_part: 28 passed` (shift hold +7.8 ps at FF). The hold share now
 counts hold cells by the step that inserts them, the ECO's test-mode step
-included: 4.11% on the partition. The top has not been laid out on the new solver, so the
-figures of the top above are those of release 1.0 (R48,
-`runs/r48_solver_mend_partition_rebuild.rst`).
+included (R48, `runs/r48_solver_mend_partition_rebuild.rst`).
+
+The following table gives the main line's figures where they differ from
+release 1.0's table above. Each names its run.
+
+| Target | Limit | Main line | Run |
+|---|---|---|---|
+| Function against the reference model | every result | top bench 17 of 17; gate-level runs 24 of 24 at the top | R49, `make function` and the top's sign-off run |
+| Mutants, coverage | 85% of 30, 70% of 20; 90% lines and branches | top 30 of 30 and 20 of 20, lines 99.25%, branches 97.92% | R49, `make function` |
+| Core clock 943 ps, partition | met at SS, hold met at FF | setup +0.4 ps at SS, hold +7.8 ps at FF, in all four modes | R48, partition sign-off run |
+| Core clock 943 ps, top | met at SS, hold met at FF | setup +25.8 ps at SS, hold +3.7 ps at FF (func and mbist), +6.1 ps at FF in shift and capture | R49, top sign-off run |
+| Slew and clock-pin slew, top | Liberty limit, 60 ps at TT | slew 695.4 ps on eco_slew_buffer_1_0/A (missed); clock-pin slew 82.3 ps at TT on 71 pins (missed) | R49, top sign-off run |
+| Hold buffers | under 10% of cell area | 4.11% (partition, 5,744 cells), 9.03% (top, 8,146 cells, 6 of them the ECO's test-mode delay cells) | `scripts/cell_share.py`, R48 and R49 |
+| SLVT share | at most 35% of cells | 27.71% (partition), 9.32% (top) | `scripts/cell_share.py`, R48 and R49 |
+| Scan shift and memory BIST on netlists | pass on the final netlists | all 16 chains with the stagger, the BIST run and the BIST run with a stuck bit pass | `scripts/netlist_sim.py all`, R49 |
+| Size | about 128,000 instances | 312,508 cells after synthesis, the top's 36,200 on the wider solver (missed) | R49 |
+| Flat timing, clock balance, shift-group skew | met; under 100 ps; under 80 ps | at SS: setup +5.0 ps, hold +10.5 ps, every crossing met; clk over both levels 94.2 ps; groups 0 to 3 31.6 ps, group 4 72.6 ps (the FF sessions not yet judged) | `scripts/flat_checks.py`, R49 |
+| Static drop, top | 2.0% at 1.0 times power | 1.328% | R49, top sign-off run |
+| DRC and LVS, top | clean | the deck passes (3 of 3) on 327 of 1,634 windows, LVS 7 of 7 | R49, top sign-off run |
+
+The rows of release 1.0's table that are not repeated here have not been
+measured again on the main line. Figures that pass through an SRAM rest
+on its typical-only view and are estimates, as in release 1.0.
 
 The post-route ECO stage (`make prx_part-eco`, `make prx_top-eco`) repairs
 setup and hold on a routed database and reroutes the changed nets as the
