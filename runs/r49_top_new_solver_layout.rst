@@ -244,14 +244,30 @@ and corner (about 330 s each). At SS every item passed:
   capture SS  hold WNS +10.5 ps
   mbist SS    setup WNS +5.0 ps, hold WNS +10.5 ps
 
-The FF sessions were still running when this record was written. Flat
-setup at SS reads 20.8 ps below the top's own sign-off figure; the path
-was not read.
+At FF, func failed hold on the crossings out of the partitions into the
+solver's read registers, where the top's sign-off run, on the partition's
+timing views, read +3.7 ps:
+
+::
+
+  func FF     FAIL  hold WNS -11.1 ps (TNS -237.8 ps)
+  func FF     FAIL  hold out of u_part0 -2.5 ps at u_solver.rdata_q[27]$_DFF_P_/D
+  func FF     FAIL  hold out of u_part2 -11.1 ps at u_solver.rdata_q[283]$_DFF_P_/D
+  func FF     PASS  skew clk, both levels 52.4 ps < 100.0 ps
+  shift FF    PASS  hold WNS +6.1 ps; skew groups 0 to 3 26.1 ps, group 4 43.2 ps
+
+The run's time limit (2,400 s, given on the command line) ended it before
+the capture and mbist sessions at FF, so it ended with exit code 124 and
+no verdict. The paths of the hold miss, and why the partition's fast view
+reads them about 15 ps better than flat timing, were not read. Flat setup
+at SS reads 20.8 ps below the top's own sign-off figure; that path was not
+read either.
 
 7 Not run
 =========
 
-The hand-off views (``make handoff``), the drop maps in shift and the
+The flat checks' capture and mbist sessions at FF, the hand-off views
+(``make handoff``), the drop maps in shift and the
 stagger slot (``make ir``), the chain map and the release run. The ECO
 with the clock-net fix, and with it the partition's ECO, which that
 fix's stamp reruns.

@@ -105,9 +105,10 @@ Open, each with its figure in `signoff/pending`: on the main line, the
 top's slew on one ECO buffer's input (695.4 ps against 320 ps) and its
 clock-pin slew at TT on 71 pins (82.3 ps against 60 ps), from R49's
 sign-off run; the partition's sign-off run, which predates the egress
-change; the clock skew over both levels and within the shift groups, and
-flat timing, which pass at SS on R49 and are not yet judged at FF; the
-size against the estimate; one equivalent mutant.
+change; flat hold at FF on the crossings out of the partitions into the
+solver's read registers (-11.1 ps in R49), and the flat checks' capture
+and mbist sessions at FF, which did not run; the size against the
+estimate; one equivalent mutant.
 
 ## After release 1.0
 
@@ -173,7 +174,7 @@ release 1.0's table above. Each names its run.
 | SLVT share | at most 35% of cells | 27.71% (partition), 9.32% (top) | `scripts/cell_share.py`, R48 and R49 |
 | Scan shift and memory BIST on netlists | pass on the final netlists | all 16 chains with the stagger, the BIST run and the BIST run with a stuck bit pass | `scripts/netlist_sim.py all`, R49 |
 | Size | about 128,000 instances | 312,508 cells after synthesis, the top's 36,200 on the wider solver (missed) | R49 |
-| Flat timing, clock balance, shift-group skew | met; under 100 ps; under 80 ps | at SS: setup +5.0 ps, hold +10.5 ps, every crossing met; clk over both levels 94.2 ps; groups 0 to 3 31.6 ps, group 4 72.6 ps (the FF sessions not yet judged) | `scripts/flat_checks.py`, R49 |
+| Flat timing, clock balance, shift-group skew | met; under 100 ps; under 80 ps | hold -11.1 ps at FF in func on the crossings out of the partitions into u_solver.rdata_q (missed; the top's own run, on the partition views, read +3.7 ps); setup +5.0 ps and hold +10.5 ps at SS; clk over both levels 94.2 ps at SS, 52.4 ps at FF; shift groups 0 to 3 31.6 ps, group 4 72.6 ps at SS; capture and mbist at FF not run | `scripts/flat_checks.py`, R49 |
 | Static drop, top | 2.0% at 1.0 times power | 1.328% | R49, top sign-off run |
 | DRC and LVS, top | clean | the deck passes (3 of 3) on 327 of 1,634 windows, LVS 7 of 7 | R49, top sign-off run |
 
