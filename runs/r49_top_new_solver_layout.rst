@@ -6,7 +6,8 @@ This run laid the top out again on the main line's RTL, whose weight
 solver changed in R48, over the partition views of R48 (the partition's
 ECO variant, written one corner a session). The build folder held R48's
 partition and the top's synthesis of R48. The top ran at 8 threads (10
-for detailed routing), beside ``make function`` at 4 jobs.
+for the base's detailed routing, 8 in the ECO), beside ``make function``
+at 4 jobs and, in its ECO and sign-off run, two CI runs on clean clones.
 
 1 Egress output register
 ========================
@@ -55,8 +56,9 @@ proof, not in the repository). ``make function`` on the new RTL:
   PASS  mutants      2 of 2 items passed (30 of 30, 20 of 20)
   figures: bench_slot_cycles=137088 bench_latency_cycles=17
 
-The top synthesized to 36,200 cells (6,630.1 um2), 143 more than R48's
-36,057. Placed again, the egress registers had +25.2 ps
+The flow's synthesis report (``synth_stat.txt``) gives 36,200 cells
+(6,630.1 um2), 143 more than R48's 36,057; the sign-off run counts 36,193
+(``synth_cells``). Placed again, the egress registers had +25.2 ps
 (``m_axis_tdata[16]`` worst) and the worst endpoints were the solver's
 ``s1_y0[11]`` (-32.9 ps, from the instruction decode through the operand
 select) and the ingress credit count (``credit_q[4]``, -12.9 ps, from
@@ -203,7 +205,8 @@ at the end of the trunk's wire:
   ECO slew split: clknet_4_0_0_clk_core_regs (driver 26.9 ps), 1 of 2 loads behind eco_slew_buffer_1_0
 
 The ECO's sizing and splits now skip nets whose sig type is CLOCK (commit
-d926036), which has not yet run on a layout. The clock-pin slew at TT
+d926036), and log each net they so leave; this has not yet run on a
+layout. The clock-pin slew at TT
 lies on the egress FIFO's gated branches; whether the split on the core
 tree's trunk adds to it has not been read. The levels check failed on
 the partition: its report of R48 says PASS, but one of its inputs,
@@ -265,6 +268,10 @@ read either.
 
 7 Not run
 =========
+
+With one round, the top's ECO no longer judges its own 6 test-mode delay
+cells in the test modes' sessions; only the sign-off run judged them
+(shift and capture hold +6.1 ps at FF).
 
 The flat checks' capture and mbist sessions at FF, the hand-off views
 (``make handoff``), the drop maps in shift and the

@@ -292,7 +292,11 @@ proc eco_slew_repair { limit_ps margin_pct { rounds 1 } } {
         continue
       }
       set net [get_nets -quiet -of_objects $pin]
-      if { $net == "" || [eco_is_clock_net $net] } {
+      if { $net == "" } {
+        continue
+      }
+      if { [eco_is_clock_net $net] } {
+        puts "ECO slew: $pin_name on clock net [get_full_name $net] left to the tree"
         continue
       }
       foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
@@ -380,6 +384,7 @@ proc eco_slew_split { round limit_ps margin_pct buffer_cell } {
   foreach net_name $nets {
     set net [get_nets $net_name]
     if { [eco_is_clock_net $net] } {
+      puts "ECO slew split: clock net $net_name left to the tree"
       continue
     }
     set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -402,6 +407,7 @@ proc eco_slew_split { round limit_ps margin_pct buffer_cell } {
     foreach pin $loads {
       set iterm [sta::sta_to_db_pin $pin]
       if { [[$iterm getInst] isDoNotTouch] } {
+        puts "ECO slew split: [get_full_name $pin] of $net_name is dont_touch and stays on the net"
         continue
       }
       if { [eco_pin_slew $pin] > ($threshold + $driver_slew) / 2.0 } {

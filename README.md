@@ -140,8 +140,10 @@ against 320 ps: the ECO had split a clock-tree net. The clocks check
 failed on clock-pin slew at TT on 71 register pins of the egress FIFO, 82.3 ps
 against 60 ps. The levels check failed because the partition's sign-off run
 predates the egress change, which that run reads through the top's
-bench. The ECO now leaves clock nets alone (commit d926036), but
-that change has not yet run on a layout. The R49 databases come from the
+bench. The ECO now leaves clock nets alone and logs each net it so
+leaves (commit d926036 and after), but that change has not yet run on a
+layout. With one round, the top's ECO no longer judges its own test-mode
+delay cells in their modes' sessions; only the sign-off run does. The R49 databases come from the
 ECO of commit 21d4628, called with the flow's ORFS command lines because
 `make` would first rerun the partition's ECO.
 
@@ -173,7 +175,7 @@ release 1.0's table above. Each names its run.
 | Hold buffers | under 10% of cell area | 4.11% (partition, 5,744 cells), 9.03% (top, 8,146 cells, 6 of them the ECO's test-mode delay cells) | `scripts/cell_share.py`, R48 and R49 |
 | SLVT share | at most 35% of cells | 27.71% (partition), 9.32% (top) | `scripts/cell_share.py`, R48 and R49 |
 | Scan shift and memory BIST on netlists | pass on the final netlists | all 16 chains with the stagger, the BIST run and the BIST run with a stuck bit pass | `scripts/netlist_sim.py all`, R49 |
-| Size | about 128,000 instances | 312,508 cells after synthesis, the top's 36,200 on the wider solver (missed) | R49 |
+| Size | about 128,000 instances | 312,501 cells after synthesis, the partition's 69,077 four times and the top's 36,193 on the wider solver (missed) | R48 and R49 sign-off runs |
 | Flat timing, clock balance, shift-group skew | met; under 100 ps; under 80 ps | hold -11.1 ps at FF in func on the crossings out of the partitions into u_solver.rdata_q (missed; the top's own run, on the partition views, read +3.7 ps); setup +5.0 ps and hold +10.5 ps at SS; clk over both levels 94.2 ps at SS, 52.4 ps at FF; shift groups 0 to 3 31.6 ps, group 4 72.6 ps at SS; capture and mbist at FF not run | `scripts/flat_checks.py`, R49 |
 | Static drop, top | 2.0% at 1.0 times power | 1.328% | R49, top sign-off run |
 | DRC and LVS, top | clean | the deck passes (3 of 3) on 327 of 1,634 windows, LVS 7 of 7 | R49, top sign-off run |
