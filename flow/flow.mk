@@ -74,6 +74,9 @@ FLOW_CHECK_INPUTS_prx_part = $(FLOW_TOP_RESULT)/1_2_yosys.v
 FLOW_CHECK_ARGS_prx_part   = --block $(FLOW_BUILD)/reports/asap7/prx_top/base/synth_stat.txt
 FLOW_CHECK_ARGS_prx_top    = --block $(FLOW_PART_RESULT)/6_final.odb
 
+# Scripts that a level's own global-route and ECO steps source
+FLOW_LEVEL_INPUTS_prx_top  = $(FLOW_SCRIPTS)/clock_gated.tcl
+
 # ============================================================================
 # Stages of one level
 # ============================================================================
@@ -100,7 +103,7 @@ $(FLOW_STAMPS)/$(1)-cts.sha1: flow-always
 
 $(FLOW_STAMPS)/$(1)-grt.sha1: flow-always
 	$$(call flow_hash,$(FLOW_SCRIPTS)/grt_post.tcl $(FLOW_SCRIPTS)/clock_arrivals.tcl \
-	  $(wildcard $(FLOW_SCRIPTS)/$(1)_grt.tcl))
+	  $(wildcard $(FLOW_SCRIPTS)/$(1)_grt.tcl) $(FLOW_LEVEL_INPUTS_$(1)))
 
 $(FLOW_STAMPS)/$(1)-place-report.sha1: flow-always
 	$$(call flow_hash,$(FLOW_SCRIPTS)/place_report.tcl)
@@ -293,7 +296,13 @@ FLOW_ECO_ARGS_prx_part = ECO_FULL_REROUTE=1 ECO_ROUNDS=3 ECO_SLEW_LIMIT='320 12'
 # would judge the round's 6 test-mode delay cells in their modes' own
 # sessions, costs another whole detailed route (40 minutes); the sign-off
 # run judges those modes.
+# The gated clock nets are sized to 65 ps at SS, which is about 54 ps at TT
+# on their wires, under sign-off's 60 ps. Hold is repaired to 15 ps, not the
+# flow's 10: the reroute cost 6 ps of hold at FF in R49, and the partition's
+# view, which is the late path at the greater pin capacitances, reads the
+# crossings out of the partitions about 3 ps later than flat timing does.
 FLOW_ECO_ARGS_prx_top = ECO_LEVEL_TCL=prx_top_eco.tcl ECO_ROUNDS=1 ECO_PART_CLOCK_STEP=28 ECO_FULL_REROUTE=1 \
+                        ECO_GATED_SLEW=65 HOLD_SLACK_MARGIN=15 \
                         ECO_TEST_MODES='shift constraints/prx_top_shift.sdc \
                           capture constraints/prx_top_capture.sdc' \
                         ECO_SLEW_LIMIT='320 12' ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_L \
@@ -302,7 +311,7 @@ FLOW_ECO_ARGS_prx_top = ECO_LEVEL_TCL=prx_top_eco.tcl ECO_ROUNDS=1 ECO_PART_CLOC
 # $(1) level, $(2) ORFS command, $(3) base results folder, $(4) ECO results folder
 define flow_level_eco
 $(FLOW_STAMPS)/$(1)-eco.sha1: flow-always
-	$$(call flow_hash,$(FLOW_SCRIPTS)/eco.tcl $(wildcard $(FLOW_SCRIPTS)/$(1)_eco.tcl))
+	$$(call flow_hash,$(FLOW_SCRIPTS)/eco.tcl $(wildcard $(FLOW_SCRIPTS)/$(1)_eco.tcl) $(FLOW_LEVEL_INPUTS_$(1)))
 	$(if $(FLOW_ECO_ARGS_$(1)),@echo "$(FLOW_ECO_ARGS_$(1))" | sha1sum > $$@.args; \
 	  if ! cmp -s $$@.args $$@.settings; then mv $$@.args $$@.settings; touch $$@; else rm -f $$@.args; fi)
 

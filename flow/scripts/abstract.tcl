@@ -12,13 +12,17 @@ set corner $::env(CORNERS)
 lassign [find_sdc_file $stem.odb] stage sdc_file
 
 # The ports' driving cell stays out of the view, or write_timing_model
-# counts it into every arc
+# counts it into every arc. So do the outputs' loads: write_timing_model
+# builds each clock-to-output table on the arrival of the last timing update,
+# and the arrivals below take theirs with the SDC's 10 fF on every output,
+# which put the drive of that load into every table besides its own load axis
+# (12 ps at FF on clk to slv_rdata[27]).
 set stream [open $sdc_file]
 set lines [split [read $stream] "\n"]
 close $stream
 set stream [open $::env(RESULTS_DIR)/abstract.sdc w]
 foreach line $lines {
-  if { ![string match "set_driving_cell*" $line] } {
+  if { ![string match "set_driving_cell*" $line] && ![string match "set_load*" $line] } {
     puts $stream $line
   }
 }
@@ -58,6 +62,10 @@ set stream [open $out_dir/$::env(DESIGN_NAME)_clock_$corner.txt w]
 puts $stream [format "registers %d mean %.1f min %.1f max %.1f" [llength $arrivals] \
   [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }] [lindex $arrivals 0] [lindex $arrivals end]]
 close $stream
+# write_timing_model sets the SDC's derates aside, so every arc in the view
+# is nominal: the level above derates the delay arcs as its own cells, but
+# the setup and hold arcs at the inputs carry no derate on the block's own
+# clock and data paths, which only flat timing applies.
 write_timing_model -scene $corner $out_dir/$::env(DESIGN_NAME)_$corner.lib
 
 if { $corner == "slow" } {

@@ -117,7 +117,39 @@ proc eco_part_clock_chain { pin_iterm } {
   return $chain
 }
 
+# The gated clock nets judged again on the extracted parasitics. Sized at
+# global route on placement estimates, 71 egress tag registers behind leaves
+# that the estimate had passed stood at up to 82.3 ps of clock slew at TT
+# against sign-off's 60 ps (R49), 98.3 ps at SS on sign-off's extraction:
+# on these wires SS reads only about 1.2 times TT. Their drivers go one size
+# up while a load is over ECO_GATED_SLEW at SS, up to three sizes, each pass
+# on a fresh reading of the parasitics. The repairs that follow see the new delays, and
+# the reroute and the next extraction judge the wires.
+source $::env(PRX_SCRIPTS)/clock_gated.tcl
+
+proc eco_gated_clock_slew { round spef_file } {
+  set nets [clock_gated_nets [ord::get_db_block]]
+  set total 0
+  for { set pass 1 } { $pass <= 3 } { incr pass } {
+    set swapped [clock_gated_upsize $nets $::env(ECO_GATED_SLEW) "Round $round pass $pass"]
+    if { $swapped == 0 } {
+      break
+    }
+    incr total $swapped
+    log_cmd estimate_parasitics -placement
+    log_cmd estimate_parasitics -global_routing
+    eco_read_spef $spef_file
+  }
+  set line "Round $round gated clock drivers upsized $total"
+  puts $line
+  lappend ::summary $line
+  return $total
+}
+
+# The top's clock steps on the extracted parasitics: the gated nets' drive
+# first, then the partitions' clock pins against the core registers
 proc eco_part_clock_balance { round step buffer_cell spef_file } {
+  eco_gated_clock_slew $round $spef_file
   set block [ord::get_db_block]
   set stream [open $::env(PART_CLOCK_INSERTION)]
   set text [read $stream]

@@ -8,68 +8,26 @@
 # on the default rule, at the cost of some clock slew (R23); the core and
 # fabric trees keep the tree builder's rule.
 
+source $::env(PRX_SCRIPTS)/clock_gated.tcl
+
 set block [ord::get_db_block]
+set gated_nets [clock_gated_nets $block]
 set released 0
-set gated_nets {}
-foreach inst [$block getInsts] {
-  if { ![string match ICG* [[$inst getMaster] getName]] } { continue }
-  set nets [list [[$inst findITerm GCLK] getNet]]
-  while { [llength $nets] > 0 } {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if { $net == "NULL" } { continue }
-    if { [$net getNonDefaultRule] != "NULL" } {
-      $net setNonDefaultRule NULL
-      incr released
-    }
-    lappend gated_nets $net
-    foreach iterm [$net getITerms] {
-      set load [$iterm getInst]
-      if { ![$iterm isInputSignal] || $load == $inst } { continue }
-      if { [[$load getMaster] isSequential] } { continue }
-      foreach out [$load getITerms] {
-        if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
-          lappend nets [$out getNet]
-        }
-      }
-    }
+foreach net $gated_nets {
+  if { [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule NULL
+    incr released
   }
 }
 puts "Default rule on $released clock nets behind clock gates"
 
 # Drivers one size up where a register's clock slew at SS is over
-# CLOCK_GATED_SLEW. On the default rule 4 egress tag registers stood at
-# 62.55 ps at TT against the 60 ps limit (R23); SS slews are about 1.5
-# times TT's in the kit's buffer tables.
-set next_size [dict create BUFx4 BUFx6f BUFx6f BUFx8 BUFx8 BUFx12 BUFx12 BUFx16f \
-  ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5]
-set db [ord::get_db]
+# CLOCK_GATED_SLEW on placement estimates. On the default rule 4 egress tag
+# registers stood at 62.55 ps at TT against the 60 ps limit (R23). The
+# estimate reads short of the routed wires, and the ECO judges them again on
+# the extraction.
 estimate_parasitics -placement
-set upsized 0
-foreach net $gated_nets {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } { continue }
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    foreach property {slew_max_rise slew_max_fall} {
-      set slew [get_property $pin $property]
-      if { $slew != "" && $slew > $worst } { set worst $slew }
-    }
-  }
-  if { $worst <= $::env(CLOCK_GATED_SLEW) } { continue }
-  set driver "NULL"
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } { set driver [$iterm getInst] }
-  }
-  if { $driver == "NULL" } { continue }
-  if { ![regexp {^([A-Za-z0-9]+)(_ASAP7_.*)$} [[$driver getMaster] getName] -> size suffix] } { continue }
-  if { ![dict exists $next_size $size] } { continue }
-  set master [$db findMaster [dict get $next_size $size]$suffix]
-  if { $master == "NULL" } { continue }
-  puts [format "Clock slew %.1f ps on %s: %s to %s" $worst [$net getName] [[$driver getMaster] getName] [$master getName]]
-  $driver swapMaster $master
-  incr upsized
-}
+set upsized [clock_gated_upsize $gated_nets $::env(CLOCK_GATED_SLEW) "Global route"]
 puts "Upsized $upsized drivers of gated clock nets"
 
 # The swaps leave their nets' placement parasitics stale, and the stock
