@@ -65,6 +65,8 @@ R47    prx_part   3, d4dd72a    ECO, sign-off run      +0.4       0           +7
 R47    prx_top    3, cb24c80    ECO round 1            -22.1      -0.653      +5.7    0         0      n/a       ``r47_partition_signoff_top_eco.rst``
 R48    prx_part   3, c70d9a2    ECO, sign-off run      +0.4       0           +7.8    0         0      76,175    ``r48_solver_mend_partition_rebuild.rst``
 R49    prx_top    3, 21d4628    ECO, one round         +25.8      0           +3.7    0         0      49,384    ``r49_top_new_solver_layout.rst``
+R50    prx_part   3, 4082ae4    ECO, sign-off run      +0.4       0           +7.8    0         0      76,175    ``r50_views_without_loads_top_layout.rst``
+R50    prx_top    3, 4082ae4    ECO, one round         +19.0      0           +2.8    0         0      53,045    ``r50_views_without_loads_top_layout.rst``
 =====  =========  ============  =====================  =========  ==========  ======  ========  =====  ========  ==========================================
 
 R03 and R04 ran on the working sources before the first commit of the

@@ -101,14 +101,14 @@ handoff`), the netlist simulations and drop maps on the release databases,
 the chain map, and CI with mutants, coverage and the block's outline
 check.
 
-Open, each with its figure in `signoff/pending`: on the main line, the
-top's slew on one ECO buffer's input (695.4 ps against 320 ps) and its
-clock-pin slew at TT on 71 pins (82.3 ps against 60 ps), from R49's
-sign-off run; the partition's sign-off run, which predates the egress
-change; flat hold at FF on the crossings out of the partitions into the
-solver's read registers (-11.1 ps in R49), and the flat checks' capture
-and mbist sessions at FF, which did not run; the size against the
-estimate; one equivalent mutant.
+Open, each with its figure in `signoff/pending`: on the main line, one
+M3 corner-spacing violation after the top's ECO reroute (routing and DRC),
+the top's slew on one ECO buffer's input (339.8 ps against 320 ps) and
+its clock-pin slew at TT on 5 egress registers (63.9 ps against 60 ps),
+from R50's sign-off run; the top's register spread, which misses the
+clock balance over both levels (100.2 ps at SS) and the top's shift group
+(100.2 ps against 80 ps); the top's hold-cell share (11.72% against 10%);
+the size against the estimate; one equivalent mutant.
 
 ## After release 1.0
 
@@ -128,24 +128,30 @@ hold +7.8 ps at FF and the worst slew 308.7 ps against 320 ps (R47,
 timing alone and do not judge slew after the reroute; the sign-off run
 judged it.
 
-The top is laid out on the main line (R49,
-`runs/r49_top_new_solver_layout.rst`, picture
-`runs/r49_prx_top_route.png`). Its ECO met timing in one round, setup
-+25.8 ps at SS and hold +3.7 ps at FF on the flow's extraction, with 6
-test-mode delay cells. Its sign-off run gave `SIGNOFF FAIL prx_top (not signed off): 25 passed; failed: slack, clocks, levels; open: electrical`. Slack
-passed in all four modes at every corner (setup +25.8 ps at SS, hold +3.7 ps at FF);
-the slack check failed only on four open items that no longer had a
-miss under them, which are now removed. Slew is open on an ECO buffer's input, 695.4 ps
-against 320 ps: the ECO had split a clock-tree net. The clocks check
-failed on clock-pin slew at TT on 71 register pins of the egress FIFO, 82.3 ps
-against 60 ps. The levels check failed because the partition's sign-off run
-predates the egress change, which that run reads through the top's
-bench. The ECO now leaves clock nets alone and logs each net it so
-leaves (commit d926036 and after), but that change has not yet run on a
-layout. With one round, the top's ECO no longer judges its own test-mode
-delay cells in their modes' sessions; only the sign-off run does. The R49 databases come from the
-ECO of commit 21d4628, called with the flow's ORFS command lines because
-`make` would first rerun the partition's ECO.
+The top is laid out on the main line (R50,
+`runs/r50_views_without_loads_top_layout.rst`, picture
+`runs/r50_prx_top_route.png`), over partition views that leave the SDC's
+output loads out: with them, every clock-to-output arc of a view carried
+the drive of the SDC's 10 fF, and the top read the crossings out of the
+partitions 15 ps later than flat timing. The top's ECO met timing in one
+round, setup +19.0 ps at SS and hold +2.8 ps at FF on the flow's
+extraction, after sizing up 61 drivers of the gated clock nets on the
+extracted parasitics and adding 43 test-mode delay cells. Its sign-off
+run gave `SIGNOFF FAIL prx_top (not signed off): 24 passed; failed:
+routing, drc, levels; open: clocks, electrical`. Slack passed in all four
+modes at every corner (setup +19.0 ps at SS, hold +3.0 ps at FF). The
+routing and DRC checks each found one M3 corner-spacing violation at the
+same place after the ECO's reroute, which the router had counted as 0.
+Slew is open on one ECO buffer's input (339.8 ps against 320 ps) and
+clock-pin slew at TT on 5 egress FIFO registers (63.9 ps against 60 ps).
+The levels check failed only on a pending row that had nothing left
+under it, now removed. The project's flat checks met setup and hold in all
+four modes at both corners, but failed the clock balance over both levels
+(100.2 ps at SS against 100 ps), the top's shift group (100.2 ps against
+80 ps) and the top's hold-cell share (11.72% against 10%). The partition's
+ECO and sign-off run were repeated on the main line with the same figures:
+`SIGNOFF PASS prx_part: 28 passed`, setup +0.4 ps at SS and hold +7.8 ps
+at FF (R50).
 
 The weight solve on the main line differs from release 1.0. A is loaded
 with four LSBs of C, b is shifted by 5 bits, f, s and u are wider, and the
@@ -167,18 +173,18 @@ release 1.0's table above. Each names its run.
 
 | Target | Limit | Main line | Run |
 |---|---|---|---|
-| Function against the reference model | every result | top bench 17 of 17; gate-level runs 24 of 24 at the top | R49, `make function` and the top's sign-off run |
-| Mutants, coverage | 85% of 30, 70% of 20; 90% lines and branches | top 30 of 30 and 20 of 20, lines 99.25%, branches 97.92% | R49, `make function` |
-| Core clock 943 ps, partition | met at SS, hold met at FF | setup +0.4 ps at SS, hold +7.8 ps at FF, in all four modes | R48, partition sign-off run |
-| Core clock 943 ps, top | met at SS, hold met at FF | setup +25.8 ps at SS, hold +3.7 ps at FF (func and mbist), +6.1 ps at FF in shift and capture | R49, top sign-off run |
-| Slew and clock-pin slew, top | Liberty limit, 60 ps at TT | slew 695.4 ps on eco_slew_buffer_1_0/A (missed); clock-pin slew 82.3 ps at TT on 71 pins (missed) | R49, top sign-off run |
-| Hold buffers | under 10% of cell area | 4.11% (partition, 5,744 cells), 9.03% (top, 8,146 cells, 6 of them the ECO's test-mode delay cells) | `scripts/cell_share.py`, R48 and R49 |
-| SLVT share | at most 35% of cells | 27.71% (partition), 9.32% (top) | `scripts/cell_share.py`, R48 and R49 |
-| Scan shift and memory BIST on netlists | pass on the final netlists | all 16 chains with the stagger, the BIST run and the BIST run with a stuck bit pass | `scripts/netlist_sim.py all`, R49 |
+| Function against the reference model | every result | top bench 17 of 17, partition bench 15 of 15; gate-level runs 24 of 24 at each level | R50, both sign-off runs |
+| Mutants, coverage | 85% of 30, 70% of 20; 90% lines and branches | top 30 of 30 and 20 of 20, lines 99.25%, branches 97.92% | R50, top sign-off run |
+| Core clock 943 ps, partition | met at SS, hold met at FF | setup +0.4 ps at SS, hold +7.8 ps at FF, in all four modes | R50, partition sign-off run |
+| Core clock 943 ps, top | met at SS, hold met at FF | setup +19.0 ps at SS, hold +9.7 ps at FF (func and mbist), +3.0 ps at FF in shift and capture | R50, top sign-off run |
+| Slew and clock-pin slew, top | Liberty limit, 60 ps at TT | slew 339.8 ps on eco_slew_buffer_1_3/A (missed); clock-pin slew 63.9 ps at TT on 5 pins (missed) | R50, top sign-off run |
+| Hold buffers | under 10% of cell area | 4.11% (partition, 5,744 cells), 11.72% (top, 11,016 cells, 43 of them the ECO's test-mode delay cells; missed) | `scripts/cell_share.py`, R50 |
+| SLVT share | at most 35% of cells | 27.71% (partition), 8.87% (top) | `scripts/cell_share.py`, R50 |
+| Scan shift and memory BIST on netlists | pass on the final netlists | all 16 chains with the stagger, the BIST run and the BIST run with a stuck bit pass | `scripts/netlist_sim.py all`, R50 |
 | Size | about 128,000 instances | 312,501 cells after synthesis, the partition's 69,077 four times and the top's 36,193 on the wider solver (missed) | R48 and R49 sign-off runs |
-| Flat timing, clock balance, shift-group skew | met; under 100 ps; under 80 ps | hold -11.1 ps at FF in func on the crossings out of the partitions into u_solver.rdata_q (missed; the top's own run, on the partition views, read +3.7 ps); setup +5.0 ps and hold +10.5 ps at SS; clk over both levels 94.2 ps at SS, 52.4 ps at FF; shift groups 0 to 3 31.6 ps, group 4 72.6 ps at SS; capture and mbist at FF not run | `scripts/flat_checks.py`, R49 |
-| Static drop, top | 2.0% at 1.0 times power | 1.328% | R49, top sign-off run |
-| DRC and LVS, top | clean | the deck passes (3 of 3) on 327 of 1,634 windows, LVS 7 of 7 | R49, top sign-off run |
+| Flat timing, clock balance, shift-group skew | met; under 100 ps; under 80 ps | setup +5.0 ps at SS, hold +6.5 ps at FF in func and mbist, +3.0 ps at FF in shift and capture, every crossing met; clk over both levels 100.2 ps at SS (missed), 60.2 ps at FF; shift groups 0 to 3 31.6 ps, group 4 100.2 ps at SS (missed) | `scripts/flat_checks.py`, R50 |
+| Static drop, top | 2.0% at 1.0 times power | 1.328% | R50, top sign-off run |
+| DRC and LVS, top | clean | one M3.S.6 marker on 327 of 1,634 windows, the same place as the routing check's one corner-spacing violation (missed); LVS 7 of 7 | R50, top sign-off run |
 
 The rows of release 1.0's table that are not repeated here have not been
 measured again on the main line. Figures that pass through an SRAM rest
