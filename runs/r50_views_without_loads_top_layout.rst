@@ -157,10 +157,12 @@ build/flat_b``), every session within its time:
 
 Flat timing now meets setup and hold in all four modes at both corners.
 The top's registers spread from 686.7 to 787.0 ps at SS, against 72.6 ps
-of group 4 in R49; the gated drivers sized up in the ECO are faster, and
-the spread's early end was not read. The hold cells grew from 8,146 to
-11,016: with the views 12 ps earlier on every partition output, the tree
-and global-route repairs put in 1,280 more hold buffers than in R49.
+of group 4 in R49. The ECO sized up 61 gated clock drivers, which brings
+their registers' clocks earlier; whether they are the spread's early end
+was not read. The hold cells grew from 8,146 to
+11,016. The tree and global-route repairs put in 1,280 more hold buffers
+than in R49, on views whose clock-to-output arcs read earlier (12.4 ps on
+the arc of section 1); where those buffers stand has not been counted.
 
 6 Not run
 =========

@@ -132,8 +132,8 @@ The top is laid out on the main line (R50,
 `runs/r50_views_without_loads_top_layout.rst`, picture
 `runs/r50_prx_top_route.png`), over partition views that leave the SDC's
 output loads out: with them, every clock-to-output arc of a view carried
-the drive of the SDC's 10 fF, and the top read the crossings out of the
-partitions 15 ps later than flat timing. The top's ECO met timing in one
+the drive of the SDC's 10 fF, and the top read the worst crossing out of
+the partitions 15 ps later than flat timing did (R49). The top's ECO met timing in one
 round, setup +19.0 ps at SS and hold +2.8 ps at FF on the flow's
 extraction, after sizing up 61 drivers of the gated clock nets on the
 extracted parasitics and adding 43 test-mode delay cells. Its sign-off
