@@ -43,8 +43,8 @@ byte for byte the same, so write_timing_model also sets the derates aside.
 The view script now leaves ``set_load`` out of the view's SDC, as it did
 ``set_driving_cell``. The new fast view reads 264.37 ps at 1.44 fF on
 this arc. On R49's routed top it put the crossing at -8.1 ps, 3.0 ps above
-flat timing: the arc is the late path with each pin at its greater
-capacitance, and the partition's clock input in the view has no slew.
+flat timing. The arc is the late path with each pin at its greater
+capacitance; the rest of the difference has not been read.
 
 2 Partition
 ===========
@@ -119,7 +119,9 @@ took 38 minutes and ended with::
 - slack: 72 of 72 passed. Setup +19.0 ps at SS in func and mbist, hold
   +9.7 ps at FF in func and mbist and +3.0 ps at FF in shift and capture.
 - clocks (open): clock-pin slew at TT 63.9 ps on 5 of 6,868 pins, worst
-  ``u_egress.g_entry[4].tag_q[17]/CLK`` (R49: 82.3 ps on 71 pins).
+  ``u_egress.g_entry[4].tag_q[17]/CLK`` (R49: 82.3 ps on 71 pins). The
+  nets of the other four pins have not been read, nor whether they are
+  the three that section 3 names.
 - electrical (open): slew 339.8 ps at SS on ``eco_slew_buffer_1_3/A``, one
   pin, against 320 ps; R49's 695.4 ps on a split clock net is gone.
 - routing (fail): one M3 corner-spacing violation between ``_03759_`` and

@@ -104,7 +104,7 @@ check.
 Open, each with its figure in `signoff/pending`: on the main line, one
 M3 corner-spacing violation after the top's ECO reroute (routing and DRC),
 the top's slew on one ECO buffer's input (339.8 ps against 320 ps) and
-its clock-pin slew at TT on 5 egress registers (63.9 ps against 60 ps),
+its clock-pin slew at TT on 5 register pins (63.9 ps against 60 ps),
 from R50's sign-off run; the top's register spread, which misses the
 clock balance over both levels (100.2 ps at SS) and the top's shift group
 (100.2 ps against 80 ps); the top's hold-cell share (11.72% against 10%);
@@ -143,7 +143,8 @@ modes at every corner (setup +19.0 ps at SS, hold +3.0 ps at FF). The
 routing and DRC checks each found one M3 corner-spacing violation at the
 same place after the ECO's reroute, which the router had counted as 0.
 Slew is open on one ECO buffer's input (339.8 ps against 320 ps) and
-clock-pin slew at TT on 5 egress FIFO registers (63.9 ps against 60 ps).
+clock-pin slew at TT on 5 register pins, the worst in the egress FIFO
+(63.9 ps against 60 ps).
 The levels check failed only on a pending row that had nothing left
 under it, now removed. The project's flat checks met setup and hold in all
 four modes at both corners, but failed the clock balance over both levels
