@@ -272,9 +272,10 @@ Case                                             Outcome
 AHB access and datapath read on a Wiener or      the datapath goes first; the AHB access waits for a free cycle.
 user table entry                                 A datapath read of an entry being written sees the whole old or
                                                  the whole new 64-bit word; which one is free. A PRB's user
-                                                 identifiers are read up to one PRB ahead of its first element
-                                                 and before any wait of that element, so a write shows from the
-                                                 first PRB read after it
+                                                 identifiers are read up to two PRBs ahead of its first element
+                                                 in the stream, since PRB 0 keeps the read of PRB 50 before it,
+                                                 which has the same interlace, and before any wait of that
+                                                 element, so a write shows from the first PRB read after it
 AHB table write                                  read, merge of the 32-bit word, write; atomic against the datapath
 Weight write-back and element weight read        the element read goes first; they never touch the same word,
                                                  since they use different parities
