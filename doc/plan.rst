@@ -208,9 +208,13 @@ as written, in this order.
 4. Back-substitute, for i = 3 down to 0: s = b_i, then for k = i+1 to 3,
    s = sat(s - rsh(A_ik * u_k, 16), 30); u_i = sat(rsh(s * q_i, n_i), 30).
 5. Gain: g = sum over a of (Re b0_a Re u_a + Im b0_a Im u_a); g = max(g, 1).
-6. Weights: (qg, ng) = recip(g) and e = ng - 10. For each antenna,
-   W_a = sat(rsh(u_a * qg, e), 14) for e > 0, and sat(u_a * qg * 2^(-e), 14)
-   otherwise. The weight exponent is E = nh.
+6. Weights: (qg, ng) = recip(g) and e = ng - 10. Let nu be the largest
+   blen(m(v)) over the eight parts v of u, where m(v) = v for v >= 0 and
+   -v - 1 otherwise (nu = 0 if every m(v) is 0), so that every part lies
+   within +-2^nu. The extra shift is sx = min(14 - nh, max(0, nu + 4 - e))
+   and the weight shift is sw = e + sx. For each antenna,
+   W_a = sat(rsh(u_a * qg, sw), 14) for sw > 0, and
+   sat(u_a * qg * 2^(-sw), 14) otherwise. The weight exponent is E = nh + sx.
 7. SINR: with COV_SHIFT of the sector-slot, t = 10 + 2 nh + COV_SHIFT - nA
    and V = floor(21 g / 2^t) for t >= 0, or 21 g * 2^(-t) otherwise. V is
    the SINR per resource element in sixteenths. The 12-bit code is SINR = V
@@ -226,6 +230,20 @@ every h and every C that the pass writes without saturating, so the
 saturations of steps 3 and 4 act only on a saturated C, which breaks the
 bound. The shift of b by 5 bits keeps b within 20 bits. u and g carry
 the same scale, so W does not depend on it.
+
+W would grow as |h| / |h_perp|, where h_perp is the part of h outside the
+interference, so step 6 takes the weight shift from u itself. Since
+qg <= 2^16, a weight shift of at least nu + 4 leaves every part of W within
++-2^12, and each extra bit of shift is given back by E in the equalization.
+W can therefore saturate only where sx is held at 14 - nh, because the
+equalization does not shift x left. The unbiased weights of a positive
+definite A are at most (1 + r) / (2 sqrt(r) |b0|) in magnitude, where r is
+the ratio of its extreme eigenvalues. The eigenvalue bound above gives
+r < 95,000 and |b0| >= 2^14, so nu + 4 - e stays at 9 or below, and W is
+not saturated for any C written without saturation whenever nh <= 5
+(hmax >= 512). For
+a weaker channel the limit holds at E = 14, where a weight part of 2^13
+would move x by two symbol amplitudes per LSB of y.
 
 The factor 21 of step 7 makes V estimate the SINR of the equalized elements
 rather than h^H R^-1 h. The residuals r of section 3.2 carry only

@@ -295,22 +295,25 @@ def solve(C, h, cov_shift, trace=None):
     g = sum(b0[a][0] * u[a][0] + b0[a][1] * u[a][1] for a in range(4))
     g = max(g, 1)
 
-    # weights
+    # weights, shifted further where the largest part of u needs it
     q_g, n_g = recip(g)
     e = n_g - 10
+    n_u = max(blen(v if v >= 0 else -v - 1) for pair in u for v in pair)
+    extra = min(14 - n_h, max(0, n_u + 4 - e))
+    shift = e + extra
     W = []
     for u_re, u_im in u:
-        if e > 0:
-            W.append((sat_t(rsh(u_re * q_g, e), 14, "W"), sat_t(rsh(u_im * q_g, e), 14, "W")))
+        if shift > 0:
+            W.append((sat_t(rsh(u_re * q_g, shift), 14, "W"), sat_t(rsh(u_im * q_g, shift), 14, "W")))
         else:
-            W.append((sat_t(u_re * q_g * (1 << -e), 14, "W"), sat_t(u_im * q_g * (1 << -e), 14, "W")))
+            W.append((sat_t(u_re * q_g * (1 << -shift), 14, "W"), sat_t(u_im * q_g * (1 << -shift), 14, "W")))
 
     # SINR
     sinr = sinr_code(21 * g, 10 + 2 * n_h + cov_shift - n_a)
     if trace is not None:
         for key in hits:
             trace[key] = trace.get(key, 0) + 1
-    return W, n_h, sinr
+    return W, n_h + extra, sinr
 
 
 # ----------------------------------------------------------------------------

@@ -16,6 +16,7 @@ import prx_model as pm  # noqa: E402
 
 SER_LIMIT = 0.01
 SOLVE_TOLERANCE = 0.01
+ALIGNED_LOSS_DB = 0.1
 
 
 # ----------------------------------------------------------------------------
@@ -107,6 +108,52 @@ def test_solve_against_float():
         worst = max(worst, error)
         assert abs(sinr - reference) <= 1 + 0.01 * reference, (sinr, reference)
     assert worst < SOLVE_TOLERANCE, worst
+
+
+def aligned_problem(rng):
+    """Covariance of an interferer 30 dB above the noise that arrives within
+    a tenth of the user's direction, and the user's mean channel."""
+    g = rng.standard_normal(4) + 1j * rng.standard_normal(4)
+    v = g + 0.1 * np.linalg.norm(g) / 2.0 * (rng.standard_normal(4) + 1j * rng.standard_normal(4))
+    R = 1000.0 * np.outer(v, v.conj()) / np.mean(np.abs(v) ** 2) + np.eye(4)
+    R *= rng.uniform(2 ** 12, 2 ** 14) / np.max(np.diag(R).real)
+    C = [int(round(R[a, a].real)) for a in range(4)]
+    for i, k in pm.PAIRS:
+        C += [int(round(R[i, k].real)), int(round(R[i, k].imag))]
+    g *= rng.uniform(2 ** 9, 2 ** 14) / np.max(np.abs(np.r_[g.real, g.imag]))
+    return C, [(int(round(x.real)), int(round(x.imag))) for x in g]
+
+
+def sinr_loss_db(C, h, W):
+    """SINR of W against the float weights on A = C + 4 I, in dB."""
+    A = np.zeros((4, 4), dtype=complex)
+    for a in range(4):
+        A[a, a] = C[a] + 4.0
+    for p, (i, k) in enumerate(pm.PAIRS):
+        A[i, k] = C[4 + 2 * p] + 1j * C[5 + 2 * p]
+        A[k, i] = np.conj(A[i, k])
+    hv = np.array([complex(i, q) for i, q in h])
+    fixed = np.array([complex(i, q) for i, q in W])
+    w, _ = float_weights(C, h)
+
+    def sinr(x):
+        return abs(np.vdot(x, hv)) ** 2 / max(np.vdot(x, A @ x).real, 1e-30)
+    return 10.0 * np.log10(sinr(w) / max(sinr(fixed), 1e-30))
+
+
+# The weight vector itself can be a few percent off here, from the
+# elimination's resolution in the interferer's null, so the loss of output
+# SINR is judged instead.
+def test_solve_aligned_interferer():
+    rng = np.random.default_rng(11)
+    worst = 0.0
+    for _ in range(200):
+        C, h = aligned_problem(rng)
+        trace = {}
+        W, _, _ = pm.solve(C, h, 0, trace)
+        assert "W" not in trace, (C, h)
+        worst = max(worst, sinr_loss_db(C, h, W))
+    assert worst < ALIGNED_LOSS_DB, worst
 
 
 def test_solve_check_fails_on_wrong_input():

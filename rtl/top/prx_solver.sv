@@ -591,6 +591,32 @@ module prx_solver (
     end
   end
 
+  // Largest part of u, as the bits beyond its sign, taken when the gain
+  // reciprocal starts and every u is final
+  logic [29:0] solution_or;
+  logic [4:0]  solution_bits;
+  logic [4:0]  weight_bits;
+  logic [3:0]  weight_nh;
+  logic [3:0]  weight_exponent;
+
+  always_ff @(posedge clk) begin
+    logic [29:0] parts;
+    parts = '0;
+    for (int a = 0; a < 4; a++) begin
+      parts = parts | (slot_re[a] ^ {30{slot_re[a][29]}}) | (slot_im[a] ^ {30{slot_im[a][29]}});
+    end
+    solution_or <= parts;
+  end
+
+  always_comb begin
+    solution_bits = '0;
+    for (int b = 0; b < 30; b++) begin
+      if (solution_or[b]) begin
+        solution_bits = 5'(b + 1);
+      end
+    end
+  end
+
   // PRB being solved
   logic [5:0] solve_prb;
   logic [1:0] solve_part;
@@ -621,6 +647,10 @@ module prx_solver (
   logic        [4:0]  y_select;
   logic        [1:0]  q_row;
   logic        [6:0]  gain_excess;
+  logic signed [7:0]  weight_need;
+  logic        [3:0]  weight_room;
+  logic        [3:0]  weight_extra;
+  logic        [6:0]  weight_shift;
   logic signed [29:0] x_re;
   logic signed [29:0] x_im;
   logic signed [29:0] x0;
@@ -651,11 +681,18 @@ module prx_solver (
       default:        y_select = Y_MEAN + 5'(op_i);
     endcase
 
-    gain_excess = {1'b0, gain_n} - 7'd10;
+    // W is shifted further where the largest part of u needs it, up to
+    // E = 14, since the equalization cannot shift x left
+    gain_excess  = {1'b0, gain_n} - 7'd10;
+    weight_need  = 8'(weight_bits) + 8'sd4 - 8'(signed'(gain_excess));
+    weight_room  = 4'd14 - weight_nh;
+    weight_extra = weight_need[7] ? 4'd0
+                   : (weight_need > 8'(weight_room)) ? weight_room : 4'(weight_need);
+    weight_shift = gain_excess + 7'(weight_extra);
     case (op)
       OP_LDB:                                shift = 6'd5;
       OP_F, OP_U:                            shift = 6'(pivot_n[q_row]);
-      OP_W:                                  shift = gain_excess[6] ? 6'd0 : gain_excess[5:0];
+      OP_W:                                  shift = weight_shift[6] ? 6'd0 : weight_shift[5:0];
       OP_UD, OP_UAR, OP_UAI, OP_UBR, OP_UBI,
       OP_BR, OP_BI:                          shift = 6'd16;
       default:                               shift = 6'd0;
@@ -1074,7 +1111,6 @@ module prx_solver (
   logic        [5:0]  sinr_amount;
   logic        [7:0]  sinr_mantissa;
   logic        [11:0] sinr;
-  logic        [3:0]  weight_exponent;
   logic        [1:0]  wb_part;
   logic               weights_done;
 
@@ -1096,10 +1132,14 @@ module prx_solver (
       sinr_shift      <= gain_positive ? 6'd14 + 6'(solve_nh) + 6'(solve_cov_shift) - 6'(solve_na)
                                        : 6'd14 + 6'(solve_nh) + 6'(solve_nh) + 6'(solve_cov_shift)
                                          - 6'(solve_na);
-      weight_exponent <= solve_nh;
+      weight_nh       <= solve_nh;
+      weight_bits     <= solution_bits;
       wb_prb          <= solve_prb;
       wb_part         <= solve_part;
       wb_parity       <= solve_parity;
+    end
+    if (issue && (op == OP_W) && (op_i == 2'd0)) begin
+      weight_exponent <= weight_nh + weight_extra;
     end
     if (sinr_step[0]) begin
       sinr_five <= {1'b0, sinr_base, 2'd0} + 51'(sinr_base);
