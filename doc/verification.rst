@@ -95,7 +95,7 @@ are the last pilots of PILOT(1), held while the first slot is solved (about
 3.1 Slots judged against the symbols sent
 ------------------------------------------
 
-Each of the four slots is one PILOT(0) of sector 0, with an outcome that
+Each of the five slots is one PILOT(0) of sector 0, with an outcome that
 fails no subband, and its DATA(0) with kind 0, which is a drain. Before it,
 the bench writes Wiener profile 0, ``CFG_PROFILE`` 0 and ``CFG_SLOT`` (DMRS
 2 and 11) and waits for ``CFG_STATE`` 0x2. Every element carries QPSK of
@@ -105,10 +105,16 @@ random phase, and Gaussian noise. The averaging profile has the real taps
 342, 341 and 341 at every position q. The unsmoothed profile has 1024 on the
 pilot's own tap and 0 on the others.
 
-The following table gives the four slots. Noise and interferer are rms per
-axis. The interferer is a complex Gaussian symbol per element on a fixed
-spatial signature of unit magnitude per antenna (INR 30 dB, SIR 20 dB). The
-last column gives the figure of the reference model's own results.
+The following table gives the five slots. Noise and interferer are rms per
+axis, and the interferer is a complex Gaussian symbol drawn for each
+element. In the interferer slot its spatial signature is fixed, of unit
+magnitude per antenna (INR 30 dB, SIR 20 dB). In the aligned slot it is
+present in subband 0 alone, on the user's channel there plus a random vector
+of a tenth of its norm, scaled to an rms magnitude of 1 per antenna. It lies
+about 20 dB below the user and 26 dB above the noise, from nearly the
+user's direction. The channel of the aligned slot also turns its phase by
+0.3 rad across the 612 subcarriers of each subband. The last column gives
+the figure of the reference model's own results.
 
 ==========  ============  =========  =====  ==========  =================================  ====================
 Slot        Profile       COV_SHIFT  Noise  Interferer  Check                              Reference model
@@ -117,6 +123,7 @@ clean       averaging     10         14     none        EVM of every PRB under 2
 interferer  averaging     6          10     300         EVM of every PRB under 2%          worst EVM 0.48%
 unsmoothed  unsmoothed    10         100    none        EVM of every PRB under 5%          worst EVM 2.50%
 noisy       averaging     10         150    none        mean SINR offset within +-2 dB     offset -0.42 dB
+aligned     averaging     6          10     212         EVM of every PRB under 10%         worst EVM 6.05%
 ==========  ============  =========  =====  ==========  =================================  ====================
 
 The bench compares each equalized result with the symbol sent, 4096 per
@@ -126,17 +133,23 @@ with V decoded from the 12-bit code, plus 20 log10 of its EVM, and the mean
 is taken over the 204 PRBs. The bench prints the worst EVM, the mean EVM and
 the mean offset of each slot. It fails when a symbol file is missing or
 short, when a data element leaves as a reference or an erasure, when a PRB
-has other than 156 results or when fewer than four slots are judged.
+has other than 156 results or when fewer than five slots are judged.
 
 The limits follow from the noise. Noise of sigma LSB per axis gives a PRB an
 EVM of sigma / (3000 n), where n is the norm of its four antenna gains and
 at least 0.8. That is at most 0.6% in the clean slot and 4.3% in the
 unsmoothed slot, whose channel estimate adds a twelfth of the noise power.
+In the aligned slot the weights null the interferer and keep only the part
+h_perp of the user's channel h that is orthogonal to its signature. The
+noise then grows by about the ratio of the norms of h and h_perp, near 10
+for a signature within a tenth of the user's direction, which takes the
+0.42% of 10 LSB to at most 4.2%.
 The limits leave room for the spread of 156 elements and for the
-interferer's share, while a wrong solve gives tens of percent. The SINR
-offset limit of 2 dB is near the spread of the per-PRB SINR estimate
+interferer's share, which in the aligned slot includes what a covariance of
+12 residuals fails to null, while a wrong solve gives tens of percent. The
+SINR offset limit of 2 dB is near the spread of the per-PRB SINR estimate
 (about 2.2 dB), while the factor 12 of the old arithmetic read 6.6 dB high
-on this slot.
+on the noisy slot.
 
 With the RTL and model of commit 81961e1, before the weight solve's loading
 and SINR factor were changed, the exact comparison passes and all four

@@ -162,24 +162,42 @@ class SlotChannel:
 class FlatChannel:
     """Flat gain per antenna and subband, white noise and an optional
     interferer on a fixed spatial signature. Noise and interferer are rms
-    per axis, in LSB."""
+    per axis, in LSB. ramp turns the phase of every gain by that many
+    radians across each subband."""
 
-    def __init__(self, rng, noise, interferer=0.0):
+    def __init__(self, rng, noise, interferer=0.0, ramp=0.0):
         self.rng = rng
         gain = rng.uniform(FLAT_GAIN[0], FLAT_GAIN[1], (pm.ANTENNAS, pm.SUBBANDS))
         phase = rng.uniform(0.0, 2.0 * np.pi, (pm.ANTENNAS, pm.SUBBANDS))
         self.h = FLAT_AMPLITUDE * gain * np.exp(1j * phase)
-        self.signature = np.exp(2j * np.pi * rng.uniform(0.0, 1.0, pm.ANTENNAS))
+        signature = np.exp(2j * np.pi * rng.uniform(0.0, 1.0, pm.ANTENNAS))
+        self.signature = np.repeat(signature[:, None], pm.SUBBANDS, axis=1)
         self.noise = noise
         self.interferer = interferer
+        self.ramp = ramp
+
+    def align(self, band, spread):
+        """Puts the interferer in one subband alone, on the user's channel
+        there plus a random vector of spread times its norm, scaled to an rms
+        magnitude of 1 per antenna."""
+        user = self.h[:, band]
+        offset = self.rng.standard_normal(pm.ANTENNAS) + 1j * self.rng.standard_normal(pm.ANTENNAS)
+        signature = user + spread * np.linalg.norm(user) / np.linalg.norm(offset) * offset
+        self.signature = np.zeros((pm.ANTENNAS, pm.SUBBANDS), dtype=complex)
+        self.signature[:, band] = signature / np.sqrt(np.mean(np.abs(signature) ** 2))
+        return self
 
     def receive(self, carrier, symbols):
         rng = self.rng
         count = len(carrier)
-        y = self.h[:, np.asarray(carrier) // pm.SUBCARRIERS] * symbols
+        band = np.asarray(carrier) // pm.SUBCARRIERS
+        y = self.h[:, band] * symbols
+        if self.ramp:
+            tone = np.asarray(carrier) % pm.SUBCARRIERS
+            y = y * np.exp(1j * self.ramp * tone / (pm.SUBCARRIERS - 1))
         if self.interferer:
             z = self.interferer * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
-            y = y + self.signature[:, None] * z
+            y = y + self.signature[:, band] * z
         w = rng.standard_normal((pm.ANTENNAS, count)) + 1j * rng.standard_normal((pm.ANTENNAS, count))
         y = y + self.noise * w
         y_i = np.clip(np.round(y.real), -32768, 32767).astype(np.int64)
@@ -463,7 +481,7 @@ def case_mbist_fault(taps):
     return case_mbist(taps, "mbist_fault", BIST_FAIL_64X256)
 
 
-def flat_slot(case, key, name, coef, noise, cov_shift=COV_SHIFT, interferer=0.0):
+def flat_slot(case, key, name, coef, channel, cov_shift=COV_SHIFT):
     """After an idle core reset: profile 0, PILOT(0) of sector 0 over a flat
     channel and its DATA(0) as a drain."""
     case.end_segment(END_IDLE)
@@ -471,7 +489,7 @@ def flat_slot(case, key, name, coef, noise, cov_shift=COV_SHIFT, interferer=0.0)
         case.write(addr, value)
     case.write(pm.REG_CFG_PROFILE, 0)
     case.write(pm.REG_CFG_SLOT, cfg_slot(cov_shift=cov_shift))
-    case.pilot(key, 0, channel=FlatChannel(case.rng, noise, interferer))
+    case.pilot(key, 0, channel=channel)
     case.data(key)
     case.seg.judged = name
 
@@ -491,10 +509,16 @@ def case_drain(taps):
     # Slots judged against the symbols sent (INR 30 dB and SIR 20 dB for the
     # interferer, 47 dB SNR for the clean slot)
     averaging = averaging_profile(taps)
-    flat_slot(case, 10, "clean", averaging, 14.0)
-    flat_slot(case, 11, "interferer", averaging, 10.0, cov_shift=6, interferer=300.0)
-    flat_slot(case, 12, "unsmoothed", unsmoothed_profile(taps), 100.0)
-    flat_slot(case, 13, "noisy", averaging, 150.0)
+    rng = case.rng
+    flat_slot(case, 10, "clean", averaging, FlatChannel(rng, 14.0))
+    flat_slot(case, 11, "interferer", averaging, FlatChannel(rng, 10.0, 300.0), cov_shift=6)
+    flat_slot(case, 12, "unsmoothed", unsmoothed_profile(taps), FlatChannel(rng, 100.0))
+    flat_slot(case, 13, "noisy", averaging, FlatChannel(rng, 150.0))
+
+    # An interferer 20 dB below the user and 26 dB above the noise, within a
+    # tenth of the user's direction in subband 0
+    aligned = FlatChannel(rng, 10.0, 300.0 / np.sqrt(2.0), ramp=0.3).align(0, 0.1)
+    flat_slot(case, 14, "aligned", averaging, aligned, cov_shift=6)
     return case
 
 

@@ -450,14 +450,16 @@ module prx_tb;
   // ==========================================================================
   // Slots judged against the symbols sent
   // ==========================================================================
-  // Segments 1 to 4 of the drain run each carry one slot of QPSK over a flat
+  // Segments 1 to 5 of the drain run each carry one slot of QPSK over a flat
   // channel of 3000 LSB with antenna gains of 0.4 to 1.0. Noise of sigma LSB
   // per axis gives a PRB an EVM of sigma / (3000 |g|), at most sigma / 2400:
   // 0.6% in the clean slot and 4.3% in the unsmoothed one, its channel
-  // estimate included. The EVM limits leave room for the spread over 156
-  // elements and for the interferer's share, and a wrong solve gives tens of
-  // percent. The noisy slot is judged on its mean SINR offset alone.
-  localparam int  JUDGED          = 4;
+  // estimate included. Nulling the aligned slot's interferer, which lies
+  // within a tenth of the user's direction, multiplies the noise by about
+  // |g| / |g_perp| = 10, to 4.2%. The EVM limits leave room for the spread
+  // over 156 elements and for the interferer's share, and a wrong solve gives
+  // tens of percent. The noisy slot is judged on its mean SINR offset alone.
+  localparam int  JUDGED          = 5;
   localparam real OFFSET_LIMIT_DB = 2.0;
 
   int  judged = -1;
@@ -477,7 +479,8 @@ module prx_tb;
       0: return "clean";
       1: return "interferer";
       2: return "unsmoothed";
-      default: return "noisy";
+      3: return "noisy";
+      default: return "aligned";
     endcase
   endfunction
 
@@ -487,6 +490,7 @@ module prx_tb;
       0: return 0.02;
       1: return 0.02;
       2: return 0.05;
+      4: return 0.10;
       default: return 0.0;
     endcase
   endfunction
