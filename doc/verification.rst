@@ -14,7 +14,7 @@ of the interface specification directly. The testbench does not reach inside
 the design.
 
 A fault that the model shares with the design passes the comparison with
-the vectors. Four slots of the drain run are therefore also judged against
+the vectors. Five slots of the drain run are therefore also judged against
 the symbols sent (section 3.1).
 
 2 Vector files
@@ -76,7 +76,7 @@ ahb             register and table access, ERROR cases, table writes during traf
 mbist           March C- on all 27 memories, pass; table contents kept in mbist mode until   BIST
                 BIST starts
 mbist_fault     March C- with a stuck bit in every 64x256 model (``+sram_stuck``)            BIST
-drain           PILOT, PILOT, DATA, DATA drained; then again; then four slots, each after    review 1,
+drain           PILOT, PILOT, DATA, DATA drained; then again; then five slots, each after    review 1,
                 an idle core reset, judged against the symbols sent (section 3.1)            section 3
 config          configuration changed mid-stream, applied from the next period               section 6
 errors          a wrong kind bit and a wrong ``tlast``, seen in ``STATUS``                    section 2
