@@ -74,6 +74,22 @@ proc loop_order { points axis split_axis out_descending } {
   return [concat [sweep $first $axis $out_descending] [sweep $second $axis [expr { !$out_descending }]]]
 }
 
+# Flops of one clock net kept together, each net's in the given order and
+# the nets in the order they first appear. A hop between two gated clocks,
+# whose leaves can differ by more than a flop's clock-to-output, costs hold
+# buffers: on one floorplan of the top, 2,850 scan inputs missed hold after
+# the tree with the chains in placement order, and 494 with them grouped
+# (R51).
+proc group_by_clock { order } {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach point $order {
+    set net [[[$block findInst [lindex $point 0]] findITerm CLK] getNet]
+    dict lappend groups [expr { $net == "NULL" ? "" : [$net getName] }] $point
+  }
+  return [concat {*}[dict values $groups]]
+}
+
 # Net that a chain starts from: the port's net, or the output of the
 # buffer that buffer_ports put behind it
 proc chain_source { port_name } {
@@ -248,9 +264,9 @@ if { $::env(DESIGN_NAME) == "prx_part" } {
       set i [expr { $part * $per_part + $j }]
       set slab [lindex $slabs $j]
       if { [string match north* $quarter] } {
-        set order [loop_order $slab 2 1 1]
+        set order [group_by_clock [loop_order $slab 2 1 1]]
       } else {
-        set order [sweep $slab 2 1]
+        set order [group_by_clock [sweep $slab 2 1]]
       }
       set names [lmap point $order { lindex $point 0 }]
       set last [stitch $names [chain_source "scan_in\[$i\]"]]
