@@ -519,6 +519,20 @@ that point on the extracted parasitics, by taking out delay buffers of the
 pin's chain, each worth its own measured delay, or adding a BUFx4 (about
 28 ps at SS), and measures the result on the next extraction.
 
+The ECO judges the gated leaves and the slew of signal nets before its
+reroute of every net, so the top's last stage judges the routed result on
+its own extraction, which is the one sign-off makes. A gated leaf whose
+registers see more than 57 ps at SS is mended: its driver moves to the
+centroid of its registers if it stands more than 10 um away, and goes a
+size up otherwise. The wires are the same at every corner, so a leaf that
+the wire dominates reads at SS nearly what it reads at TT (63.9 ps at TT
+and 67.9 ps at SS on R50's worst leaf), and 57 ps is sign-off's 60 ps at
+TT less 5%. A signal load within 5% of the 320 ps limit gets a stronger
+driver, or a repeater half way to it where the driver switches in under
+half the load's slew. Since the sized leaves move their registers' clocks,
+hold is then repaired again to the ECO's 15 ps, and the stage routes only
+the nets that changed.
+
 The core skew limit of 100 ps holds over both levels, so it is shared. A
 partition's registers may spread over at most 45 ps at SS with extracted
 parasitics, which leaves 55 ps for the top's own spread and the offset of
@@ -743,7 +757,9 @@ judged, since the sign-off command judges the functional drop.
 ======
 
 Scan inserts SDFH flip-flops after floorplan and stitches by placement after
-global placement. There are 16 chains. Chain i starts at ``scan_in[i]``, runs
+global placement. At the top, the flip-flops of one clock net follow each
+other in a chain, because a hop between two gated clocks needs hold buffers
+in shift. There are 16 chains. Chain i starts at ``scan_in[i]``, runs
 through 414 or 415 top flip-flops (group 4), enters partition i/4 at its
 ``scan_in[i mod 4]``, runs through 1,570 flip-flops there (group i/4)
 and leaves at ``scan_out[i]``, 1,984 flip-flops in chains 0 and 7 and

@@ -74,8 +74,10 @@ FLOW_CHECK_INPUTS_prx_part = $(FLOW_TOP_RESULT)/1_2_yosys.v
 FLOW_CHECK_ARGS_prx_part   = --block $(FLOW_BUILD)/reports/asap7/prx_top/base/synth_stat.txt
 FLOW_CHECK_ARGS_prx_top    = --block $(FLOW_PART_RESULT)/6_final.odb
 
-# Scripts that a level's own global-route and ECO steps source
+# Scripts that a level's own global-route and ECO steps source, and those of
+# its ECO alone
 FLOW_LEVEL_INPUTS_prx_top  = $(FLOW_SCRIPTS)/clock_gated.tcl
+FLOW_ECO_INPUTS_prx_top    = $(FLOW_SCRIPTS)/prx_top_finish.tcl
 
 # ============================================================================
 # Stages of one level
@@ -306,18 +308,33 @@ FLOW_ECO_ARGS_prx_top = ECO_LEVEL_TCL=prx_top_eco.tcl ECO_ROUNDS=1 ECO_PART_CLOC
                         ECO_TEST_MODES='shift constraints/prx_top_shift.sdc \
                           capture constraints/prx_top_capture.sdc' \
                         ECO_SLEW_LIMIT='320 12' ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_L \
-                        ECO_SETUP_MARGIN=35
+                        ECO_SETUP_MARGIN=35 \
+                        FINISH_GATED_SLEW=$(FLOW_FINISH_GATED_SLEW) FINISH_SLEW_LIMIT='320 5' FINISH_PASSES=1
+
+# The top's routed ECO result is judged again on its own extraction and
+# mended in place (prx_top_finish.tcl): gated clock leaves to 57 ps at SS,
+# 5% under sign-off's 60 ps at TT, since a wire-dominated leaf reads nearly
+# the same at both corners, and signal slew to 5% under the Liberty's
+# 320 ps. The extraction is the one sign-off makes, so the margins cover only
+# the stage's own reroute. It runs one pass, since on R50's ECO result its
+# detailed route of 62 changed nets had not ended after 25 minutes at 4
+# threads.
+FLOW_FINISH_GATED_SLEW ?= 57
+FLOW_ECO_FINISH_prx_top = $(FLOW_SCRIPTS)/prx_top_finish.tcl
 
 # $(1) level, $(2) ORFS command, $(3) base results folder, $(4) ECO results folder
 define flow_level_eco
 $(FLOW_STAMPS)/$(1)-eco.sha1: flow-always
-	$$(call flow_hash,$(FLOW_SCRIPTS)/eco.tcl $(wildcard $(FLOW_SCRIPTS)/$(1)_eco.tcl) $(FLOW_LEVEL_INPUTS_$(1)))
+	$$(call flow_hash,$(FLOW_SCRIPTS)/eco.tcl $(wildcard $(FLOW_SCRIPTS)/$(1)_eco.tcl) $(FLOW_LEVEL_INPUTS_$(1)) \
+	  $(FLOW_ECO_INPUTS_$(1)))
 	$(if $(FLOW_ECO_ARGS_$(1)),@echo "$(FLOW_ECO_ARGS_$(1))" | sha1sum > $$@.args; \
 	  if ! cmp -s $$@.args $$@.settings; then mv $$@.args $$@.settings; touch $$@; else rm -f $$@.args; fi)
 
 $(4)/6_final.odb $(4)/6_final.gds &: $(3)/6_final.odb $(FLOW_STAMPS)/$(1)-eco.sha1
 	$(2) FLOW_VARIANT=eco ECO_BASE_VARIANT=base RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl \
 	  $(FLOW_ECO_ARGS_$(1)) RUN_LOG_NAME_STEM=6_0_eco run
+	$(if $(FLOW_ECO_FINISH_$(1)),$(2) FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_ECO_FINISH_$(1)) \
+	  $(FLOW_ECO_ARGS_$(1)) RUN_LOG_NAME_STEM=6_0_finish run)
 	$(2) FLOW_VARIANT=eco do-6_report do-gds
 
 $(FLOW_BUILD)/$(1)/eco/final_report.txt: $(4)/6_final.odb $(FLOW_STAMPS)/$(1)-final-report.sha1

@@ -35,7 +35,7 @@ proc clock_gated_nets { block } {
 # long routed wires, and sign-off's clock slew limit is 60 ps at TT. Returns
 # the number of drivers swapped.
 proc clock_gated_upsize { nets limit_ps label } {
-  set next_size [dict create BUFx4 BUFx6f BUFx6f BUFx8 BUFx8 BUFx12 BUFx12 BUFx16f \
+  set next_size [dict create BUFx4 BUFx6f BUFx5 BUFx6f BUFx6f BUFx8 BUFx8 BUFx12 BUFx12 BUFx16f \
     ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5]
   set db [ord::get_db]
   set swaps {}
