@@ -22,14 +22,20 @@ ALIGNED_LOSS_DB = 0.1
 # ----------------------------------------------------------------------------
 # Float reference and short cases
 # ----------------------------------------------------------------------------
-def float_weights(C, h):
-    """Unbiased MMSE-IRC weights and h^H C^-1 h in floating point."""
+def loaded_matrix(C):
+    """A = C + 4 I from the 16 covariance values."""
     A = np.zeros((4, 4), dtype=complex)
     for a in range(4):
         A[a, a] = C[a] + 4.0
     for p, (i, k) in enumerate(pm.PAIRS):
         A[i, k] = C[4 + 2 * p] + 1j * C[5 + 2 * p]
         A[k, i] = np.conj(A[i, k])
+    return A
+
+
+def float_weights(C, h):
+    """Unbiased MMSE-IRC weights and h^H C^-1 h in floating point."""
+    A = loaded_matrix(C)
     hv = np.array([complex(i, q) for i, q in h])
     u = np.linalg.solve(A, hv)
     gain = np.vdot(hv, u).real
@@ -126,12 +132,7 @@ def aligned_problem(rng):
 
 def sinr_loss_db(C, h, W):
     """SINR of W against the float weights on A = C + 4 I, in dB."""
-    A = np.zeros((4, 4), dtype=complex)
-    for a in range(4):
-        A[a, a] = C[a] + 4.0
-    for p, (i, k) in enumerate(pm.PAIRS):
-        A[i, k] = C[4 + 2 * p] + 1j * C[5 + 2 * p]
-        A[k, i] = np.conj(A[i, k])
+    A = loaded_matrix(C)
     hv = np.array([complex(i, q) for i, q in h])
     fixed = np.array([complex(i, q) for i, q in W])
     w, _ = float_weights(C, h)

@@ -67,6 +67,7 @@ R48    prx_part   3, c70d9a2    ECO, sign-off run      +0.4       0           +7
 R49    prx_top    3, 21d4628    ECO, one round         +25.8      0           +3.7    0         0      49,384    ``r49_top_new_solver_layout.rst``
 R50    prx_part   3, 4082ae4    ECO, sign-off run      +0.4       0           +7.8    0         0      76,175    ``r50_views_without_loads_top_layout.rst``
 R50    prx_top    3, 4082ae4    ECO, one round         +19.0      0           +2.8    0         0      53,045    ``r50_views_without_loads_top_layout.rst``
+R51    prx_top    3, 8a31505    ECO, one round         +8.5       0           -22.4   0         0      51,486    ``r51_top_weight_shift_layout.rst``
 =====  =========  ============  =====================  =========  ==========  ======  ========  =====  ========  ==========================================
 
 R03 and R04 ran on the working sources before the first commit of the

@@ -109,6 +109,13 @@ from   = ["ahb_hresetn", "rst_n"]
 modes  = ["capture"]
 reason = "in scan test both reset pins reach the registers directly, and the tester holds them steady through capture"
 
+[[crossing]]
+scheme = "other"
+from   = ["u_regs.core_wdata"]
+to     = ["u_part*.scan_in"]
+modes  = ["func", "mbist"]
+reason = "a top chain segment that ends on an hclk register of u_regs drives a partition's scan_in pin, which reaches only the SI of that partition's first scan flip-flop; scan_en is low in functional and mbist modes, so SE is low and SI is not taken"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0, "SDFH*/SE" = 0, "u_part*/scan_in*" = 0 }

@@ -101,14 +101,15 @@ handoff`), the netlist simulations and drop maps on the release databases,
 the chain map, and CI with mutants, coverage and the block's outline
 check.
 
-Open, each with its figure in `signoff/pending`: on the main line, one
-M3 corner-spacing violation after the top's ECO reroute (routing and DRC),
-the top's slew on one ECO buffer's input (339.8 ps against 320 ps) and
-its clock-pin slew at TT on 5 register pins (63.9 ps against 60 ps),
-from R50's sign-off run; the top's register spread, which misses the
-clock balance over both levels (100.2 ps at SS) and the top's shift group
-(100.2 ps against 80 ps); the top's hold-cell share (11.72% against 10%);
-the size against the estimate; one equivalent mutant.
+Open, each with its figure in `signoff/pending`: on the main line, the
+top's ECO stopping on its verdict, hold in shift and capture on the fabric
+reset's synchronizer and output hold on `scan_clk_out`, the top's slew on
+one ECO buffer's input (436.7 ps against 320 ps) and its clock-pin slew at
+TT on 11 register pins (88.4 ps against 60 ps), and the register comparison
+of the weight shift's registers, from R51's sign-off run; flat hold in
+shift and capture on the same two endpoints; the partition's sign-off run,
+which predates the solver change that its design file lists; the size
+against the estimate; one equivalent mutant.
 
 ## After release 1.0
 
@@ -128,38 +129,41 @@ hold +7.8 ps at FF and the worst slew 308.7 ps against 320 ps (R47,
 timing alone and do not judge slew after the reroute; the sign-off run
 judged it.
 
-The top is laid out on the main line (R50,
-`runs/r50_views_without_loads_top_layout.rst`, picture
-`runs/r50_prx_top_route.png`), over partition views that leave the SDC's
-output loads out: with them, every clock-to-output arc of a view carried
-the drive of the SDC's 10 fF, and the top read the worst crossing out of
-the partitions 15 ps later than flat timing did (R49). The top's ECO met timing in one
-round, setup +19.0 ps at SS and hold +2.8 ps at FF on the flow's
-extraction, after sizing up 61 drivers of the gated clock nets on the
-extracted parasitics and adding 43 test-mode delay cells. Its sign-off
-run gave `SIGNOFF FAIL prx_top (not signed off): 24 passed; failed:
-routing, drc, levels; open: clocks, electrical`. Slack passed in all four
-modes at every corner (setup +19.0 ps at SS, hold +3.0 ps at FF). The
-routing and DRC checks each found one M3 corner-spacing violation at the
-same place after the ECO's reroute, which the router had counted as 0.
-Slew is open on one ECO buffer's input (339.8 ps against 320 ps) and
-clock-pin slew at TT on 5 register pins, the worst in the egress FIFO
-(63.9 ps against 60 ps).
-The levels check failed only on a pending row that had nothing left
-under it, now removed. The project's flat checks met setup and hold in all
-four modes at both corners, but failed the clock balance over both levels
-(100.2 ps at SS against 100 ps), the top's shift group (100.2 ps against
-80 ps) and the top's hold-cell share (11.72% against 10%). The partition's
-ECO and sign-off run were repeated on the main line with the same figures:
-`SIGNOFF PASS prx_part: 28 passed`, setup +0.4 ps at SS and hold +7.8 ps
-at FF (R50).
+The top is laid out on the main line's RTL (R51,
+`runs/r51_top_weight_shift_layout.rst`, picture
+`runs/r51_prx_top_route.png`), over the partition views of R50, which
+leave the SDC's output loads out. Its scan chains keep the flip-flops of
+one clock net together, which cut the clock tree's hold buffers from
+7,096 to 5,786. The top's ECO met setup (+8.5 ps at SS) in one round but
+stopped on its own verdict: one test-mode hold endpoint, the fabric
+reset's synchronizer, ended 0.8 ps worse than the base (-22.4 ps at FF),
+so `make` stops at the ECO. The last stage that judges the routed ECO
+result (`flow/scripts/prx_top_finish.tcl`) did not finish its detailed
+route and was stopped, and the rest was run by hand from the ECO's
+database. Its sign-off run gave `SIGNOFF FAIL prx_top (not signed off):
+17 passed`; bench, coverage, mutants and gate-level runs failed there only
+because the run read vectors written before the bench's fifth slot; with
+the vectors written again, bench 17 of 17 and the gate-level runs 24 of 24
+pass. Slack missed hold in shift and capture on that endpoint (-27.5 ps
+at FF) and output hold on `scan_clk_out` (-12.9 ps at SS); slew is over on one split buffer's
+input (436.7 ps) and clock-pin slew on 11 pins (88.4 ps at TT); and the
+register comparison with the RTL finds 14 registers of the weight shift
+whose encoding synthesis changed. Routing has no violation. The project's
+flat checks now meet the clock balance over both levels (77.0 ps at SS),
+the top's shift group (77.0 ps) and the hold-cell share (7.62%), and miss
+hold in shift and capture on the same two endpoints. The partition's
+layout and sign-off run of R50 stand, since its RTL did not change.
 
 The weight solve on the main line differs from release 1.0. A is loaded
 with four LSBs of C, b is shifted by 5 bits, f, s and u are wider, and the
 SINR factor is 21/8, so that clean, interfered and unsmoothed slots are
 equalized with an EVM of at most 2.5% and the SINR field reads the
-equalized elements' SINR within 0.5 dB on a noisy slot. The bench's drain
-run judges four such slots against the symbols sent (R48). The shift
+equalized elements' SINR within 0.5 dB on a noisy slot. The weights are
+also shifted further where the largest part of u needs it, and the weight
+exponent gives the shift back in the equalization, so an interferer near
+the user's direction no longer saturates them (design specification,
+section 3.3). The bench's drain run judges five such slots against the
+symbols sent, the fifth with that interferer. The shift
 constraints of both levels now hold only the scan flip-flops' SE pins, so
 that the registers behind the clock gates are timed in shift, and capture
 leaves the scan enables free. The partition, whose RTL did not change,
@@ -174,18 +178,18 @@ release 1.0's table above. Each names its run.
 
 | Target | Limit | Main line | Run |
 |---|---|---|---|
-| Function against the reference model | every result | top bench 17 of 17, partition bench 15 of 15; gate-level runs 24 of 24 at each level | R50, both sign-off runs |
-| Mutants, coverage | 85% of 30, 70% of 20; 90% lines and branches | top 30 of 30 and 20 of 20, lines 99.25%, branches 97.92% | R50, top sign-off run |
+| Function against the reference model | every result | top bench 17 of 17 and gate-level runs 24 of 24 (R51, `--only lock,design,bench,gatesim`); partition bench 15 of 15 and gate-level runs 24 of 24 (R50) | R51 and R50 sign-off runs |
+| Mutants, coverage | 85% of 30, 70% of 20; 90% lines and branches | top 30 of 30 and 20 of 20, lines 99.26%, branches 98.05% | CI on commit b37601f (`make function`) |
 | Core clock 943 ps, partition | met at SS, hold met at FF | setup +0.4 ps at SS, hold +7.8 ps at FF, in all four modes | R50, partition sign-off run |
-| Core clock 943 ps, top | met at SS, hold met at FF | setup +19.0 ps at SS, hold +9.7 ps at FF (func and mbist), +3.0 ps at FF in shift and capture | R50, top sign-off run |
-| Slew and clock-pin slew, top | Liberty limit, 60 ps at TT | slew 339.8 ps on eco_slew_buffer_1_3/A (missed); clock-pin slew 63.9 ps at TT on 5 pins (missed) | R50, top sign-off run |
-| Hold buffers | under 10% of cell area | 4.11% (partition, 5,744 cells), 11.72% (top, 11,016 cells, 43 of them the ECO's test-mode delay cells; missed) | `scripts/cell_share.py`, R50 |
-| SLVT share | at most 35% of cells | 27.71% (partition), 8.87% (top) | `scripts/cell_share.py`, R50 |
-| Scan shift and memory BIST on netlists | pass on the final netlists | all 16 chains with the stagger, the BIST run and the BIST run with a stuck bit pass | `scripts/netlist_sim.py all`, R50 |
-| Size | about 128,000 instances | 312,501 cells after synthesis, the partition's 69,077 four times and the top's 36,193 on the wider solver (missed) | R48 and R49 sign-off runs |
-| Flat timing, clock balance, shift-group skew | met; under 100 ps; under 80 ps | setup +5.0 ps at SS, hold +6.5 ps at FF in func and mbist, +3.0 ps at FF in shift and capture, every crossing met; clk over both levels 100.2 ps at SS (missed), 60.2 ps at FF; shift groups 0 to 3 31.6 ps, group 4 100.2 ps at SS (missed) | `scripts/flat_checks.py`, R50 |
-| Static drop, top | 2.0% at 1.0 times power | 1.328% | R50, top sign-off run |
-| DRC and LVS, top | clean | one M3.S.6 marker on 327 of 1,634 windows, the same place as the routing check's one corner-spacing violation (missed); LVS 7 of 7 | R50, top sign-off run |
+| Core clock 943 ps, top | met at SS, hold met at FF | setup +8.5 ps at SS; hold met in func and mbist; in shift and capture hold -27.5 ps at FF on the fabric reset synchronizer and output hold -12.9 ps at SS on `scan_clk_out` (missed) | R51, top sign-off run |
+| Slew and clock-pin slew, top | Liberty limit, 60 ps at TT | slew 436.7 ps on eco_slew_buffer_1_0/A (missed); clock-pin slew 88.4 ps at TT on 11 pins (missed) | R51, top sign-off run |
+| Hold buffers | under 10% of cell area | 4.11% (partition, 5,744 cells, R50), 7.62% (top, 7,063 cells, 4 of them the ECO's test-mode delay cells, R51) | `scripts/cell_share.py` |
+| SLVT share | at most 35% of cells | 27.71% (partition, R50), 9.19% (top, R51) | `scripts/cell_share.py` |
+| Scan shift and memory BIST on netlists | pass on the final netlists | all 16 chains with the stagger, the BIST run and the BIST run with a stuck bit pass | `scripts/netlist_sim.py all`, R51 |
+| Size | about 128,000 instances | 313,199 cells after synthesis, the partition's 69,077 four times and the top's 36,891 with the weight shift (missed) | R48 and R51 sign-off runs |
+| Flat timing, clock balance, shift-group skew | met; under 100 ps; under 80 ps | setup +5.1 ps at SS, hold +6.6 ps at SS and +7.3 ps at FF in func and mbist; hold -12.9 ps at SS and -27.3 ps at FF in shift and capture on the two endpoints above (missed); clk over both levels 77.0 ps at SS, 72.3 ps at FF; shift groups 0 to 3 31.5 ps, group 4 77.0 ps at SS | `scripts/flat_checks.py`, R51 |
+| Static drop, top | 2.0% at 1.0 times power | 1.329% | R51, top sign-off run |
+| DRC and LVS, top | clean | no marker on 327 of 1,634 windows; no routing violation; LVS 7 of 7 | R51, top sign-off run |
 
 The rows of release 1.0's table that are not repeated here have not been
 measured again on the main line. Figures that pass through an SRAM rest
