@@ -526,7 +526,7 @@ registers see more than 57 ps at SS is mended: its driver moves to the
 centroid of its registers if it stands more than 10 um away, and goes a
 size up otherwise. The wires are the same at every corner, so a leaf that
 the wire dominates reads at SS nearly what it reads at TT (63.9 ps at TT
-and 67.9 ps at SS on R50's worst leaf), and 57 ps is sign-off's 60 ps at
+and 67.9 ps at SS on R50's worst leaf, read as run R51 records), and 57 ps is sign-off's 60 ps at
 TT less 5%. A signal load within 5% of the 320 ps limit gets a stronger
 driver, or a repeater half way to it where the driver switches in under
 half the load's slew. Since the sized leaves move their registers' clocks,

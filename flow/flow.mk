@@ -316,9 +316,9 @@ FLOW_ECO_ARGS_prx_top = ECO_LEVEL_TCL=prx_top_eco.tcl ECO_ROUNDS=1 ECO_PART_CLOC
 # 5% under sign-off's 60 ps at TT, since a wire-dominated leaf reads nearly
 # the same at both corners, and signal slew to 5% under the Liberty's
 # 320 ps. The extraction is the one sign-off makes, so the margins cover only
-# the stage's own reroute. It runs one pass, since on R50's ECO result its
-# detailed route of 62 changed nets had not ended after 25 minutes at 4
-# threads.
+# the stage's own reroute. It runs one pass, since its detailed route of
+# the changed nets had not ended after 25 minutes at 4 threads on R50's ECO
+# result, nor after 66 minutes at 8 threads on R51's, where it was stopped.
 FLOW_FINISH_GATED_SLEW ?= 57
 FLOW_ECO_FINISH_prx_top = $(FLOW_SCRIPTS)/prx_top_finish.tcl
 

@@ -24,9 +24,10 @@ clock tree reported, before hold repair::
 
   Hold misses before repair: sram 240 scan_in 2850 data 1200 other 0
 
-and the repair inserted 7,096 hold buffers (8,413 in R50). Most of the
-scan-input misses were hops between the egress FIFO's gated clocks, whose
-leaves differ by more than a flop's clock-to-output. With each chain's
+and the repair inserted 7,096 hold buffers (8,413 in R50). A chain hop
+between two gated clocks, whose leaves can differ by more than a flop's
+clock-to-output, needs hold delay; the misses were not counted by kind of
+hop. With each chain's
 flip-flops grouped by clock net, each group in placement order (commit
 8a31505), a trial of global placement and the clock tree on the same
 floorplan (variant ``stitch``) gave::
@@ -80,6 +81,14 @@ that the ECO wrote on failing.
 4 Last stage
 ============
 
+The stage's limit at SS rests on one reading: a session on R50's sign-off
+database with its TT and SS parasitics (the kit's TT and SS libraries,
+``prx_top_func.sdc``) read R50's worst leaf, ``g_entry[4].tag_clk``, at
+63.9 ps at TT and 67.9 ps at SS, behind a BUFx16f 25 um from its 12
+registers. Two trials of the stage on R50's ECO result at 4 threads did not
+end: the first stopped on DRT-1231 after 25 minutes, and the second was
+stopped after 25 minutes when memory ran short beside R51's detailed route.
+
 The new last stage (``prx_top_finish.tcl``, commit b37601f) was run by
 hand on that database. On the extracted ECO result it found 67 gated leaves
 over 57 ps at SS, moved 9 drivers to their registers and sized 58 up, and
@@ -125,8 +134,8 @@ restored from make's own output of the run.
   ``u_regs.core_wdata[23]`` (hclk) to ``u_part2.scan_in[0]``: the grouped
   chain now ends its top segment on an hclk register. That path reaches
   only the SI of the partition's first scan flip-flop, which SE low
-  ignores in func and mbist, and is now listed with that reason; ``--only
-  lock,crossings`` then passed 14 of 14.
+  ignores in func and mbist, and is now listed for that register and pin
+  alone with that reason; ``--only lock,crossings`` then passed 14 of 14.
 - bench, coverage, mutants and gatesim (fail): the drain run judged 4 of 5
   slots, since the run read vectors written before the fifth slot was
   added (it was started without ``make vectors``). After ``make vectors``,

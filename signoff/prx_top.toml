@@ -111,10 +111,10 @@ reason = "in scan test both reset pins reach the registers directly, and the tes
 
 [[crossing]]
 scheme = "other"
-from   = ["u_regs.core_wdata"]
-to     = ["u_part*.scan_in"]
+from   = ["u_regs.core_wdata[23]"]
+to     = ["u_part2.scan_in"]
 modes  = ["func", "mbist"]
-reason = "a top chain segment that ends on an hclk register of u_regs drives a partition's scan_in pin, which reaches only the SI of that partition's first scan flip-flop; scan_en is low in functional and mbist modes, so SE is low and SI is not taken"
+reason = "the top chain segment into u_part2 ends on u_regs.core_wdata[23], an hclk register, whose output drives that partition's scan_in pin, which reaches only the SI of that partition's first scan flip-flop; scan_en is low in functional and mbist modes, so SE is low and SI is not taken"
 
 # Scan
 [[inserted]]
