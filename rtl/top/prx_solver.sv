@@ -592,9 +592,12 @@ module prx_solver (
   end
 
   // Largest part of u, as the bits beyond its sign, taken when the gain
-  // reciprocal starts and every u is final
+  // reciprocal starts and every u is final. weight_bits is a count, kept in
+  // its binary encoding: synthesis otherwise takes it for a state register
+  // (its next state is a choice of constants) and re-encodes it one-hot.
   logic [29:0] solution_or;
   logic [4:0]  solution_bits;
+  (* fsm_encoding = "none" *)
   logic [4:0]  weight_bits;
   logic [3:0]  weight_nh;
   logic [3:0]  weight_exponent;
