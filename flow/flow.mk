@@ -309,16 +309,18 @@ FLOW_ECO_ARGS_prx_top = ECO_LEVEL_TCL=prx_top_eco.tcl ECO_ROUNDS=1 ECO_PART_CLOC
                           capture constraints/prx_top_capture.sdc' \
                         ECO_SLEW_LIMIT='320 12' ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_L \
                         ECO_SETUP_MARGIN=35 \
-                        FINISH_GATED_SLEW=$(FLOW_FINISH_GATED_SLEW) FINISH_SLEW_LIMIT='320 5' FINISH_PASSES=1
+                        FINISH_GATED_SLEW=$(FLOW_FINISH_GATED_SLEW) FINISH_SLEW_LIMIT='320 5' FINISH_PASSES=1 \
+                        FINISH_FULL_REROUTE=1
 
 # The top's routed ECO result is judged again on its own extraction and
 # mended in place (prx_top_finish.tcl): gated clock leaves to 57 ps at SS,
 # 5% under sign-off's 60 ps at TT, since a wire-dominated leaf reads nearly
 # the same at both corners, and signal slew to 5% under the Liberty's
 # 320 ps. The extraction is the one sign-off makes, so the margins cover only
-# the stage's own reroute. It runs one pass, since its detailed route of
-# the changed nets had not ended after 25 minutes at 4 threads on R50's ECO
-# result, nor after 66 minutes at 8 threads on R51's, where it was stopped.
+# the stage's own reroute. It runs one pass and routes every signal net
+# again, as the ECO does, since its detailed route of the changed nets alone
+# had not ended after 25 minutes at 4 threads on R50's ECO result, nor after
+# 66 minutes at 8 threads on R51's, where it was stopped.
 FLOW_FINISH_GATED_SLEW ?= 57
 FLOW_ECO_FINISH_prx_top = $(FLOW_SCRIPTS)/prx_top_finish.tcl
 

@@ -56,9 +56,14 @@ proc eco_test_hold { round spef_file margin } {
   return $found
 }
 
-# Delay buffers ahead of the register inputs that the test modes miss, where
-# the functional setup slack can pay for them. A BUFx2 adds about 12 ps at
-# FF and 30 ps at SS.
+# Delay buffers ahead of the register inputs and output ports that the test
+# modes miss, where the functional setup slack can pay for them. A BUFx2
+# adds about 12 ps at FF and 30 ps at SS. An output port takes its buffers
+# ahead of its port buffer: scan_clk_out, the forwarded shift clock, missed
+# output hold by 12.9 ps at SS in R51's sign-off run, and the flow SDC
+# leaves its hold to the test modes. A register whose functional bound
+# cannot pay takes an earlier clock instead (eco_early_clock), and hold is
+# then repaired again for the paths that it launches.
 proc eco_test_hold_buffers { round endpoints margin { cell BUFx2_ASAP7_75t_R } { step_ps 12.0 } { setup_cost_ps 35.0 } } {
   set worst [dict create]
   foreach item $endpoints {
@@ -68,16 +73,23 @@ proc eco_test_hold_buffers { round endpoints margin { cell BUFx2_ASAP7_75t_R } {
     }
   }
   set count 0
+  set early 0
   dict for {pin_name slack} $worst {
     set pin [get_pins -quiet $pin_name]
     if { $pin == "" } {
-      puts "ECO test hold: $pin_name is not a cell pin, left for review"
-      continue
+      set pin [eco_port_buffer_input $pin_name]
+      if { $pin == "" } {
+        puts "ECO test hold: $pin_name is neither a cell pin nor an output port behind a buffer, left for review"
+        continue
+      }
     }
     set buffers [expr { int(ceil(($margin - $slack) / $step_ps)) }]
     set setup [get_property $pin slack_max]
     if { $setup < $buffers * $setup_cost_ps + $::env(SETUP_SLACK_MARGIN) } {
       puts [format "ECO test hold: %s needs %d buffers, functional setup slack %.1f ps too small" $pin_name $buffers $setup]
+      if { [eco_early_clock $pin_name [expr { $margin - $slack }]] } {
+        incr early
+      }
       continue
     }
     set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
@@ -89,7 +101,79 @@ proc eco_test_hold_buffers { round endpoints margin { cell BUFx2_ASAP7_75t_R } {
     }
     puts [format "ECO test hold: %s at %.1f ps, %d delay buffers" $pin_name $slack $buffers]
   }
-  return $count
+
+  # The moved clock pins mark their nets' parasitics invalid (EST-0104), as
+  # in eco_part_clock_balance
+  if { $early > 0 } {
+    log_cmd estimate_parasitics -placement
+    log_cmd estimate_parasitics -global_routing
+    eco_read_spef $::spef_file
+    repair_timing_helper -hold
+  }
+  return [expr { $count + $early }]
+}
+
+# The input pin of the buffer that drives an output port, or ""
+proc eco_port_buffer_input { port_name } {
+  set bterm [[ord::get_db_block] findBTerm $port_name]
+  if { $bterm == "NULL" || [$bterm getIoType] != "OUTPUT" || [$bterm getNet] == "NULL" } {
+    return ""
+  }
+  set driver [clock_trim_driver [$bterm getNet]]
+  if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+    return ""
+  }
+  return [get_pins [clock_trim_pin_name [$driver findITerm A]]]
+}
+
+# Useful skew at a register whose input misses test-mode hold while its
+# functional bound leaves no room for delay: its clock pin moves up its
+# leaf's chain of trim buffers, past the leaf buffer and as many trims as
+# the miss needs. The trims delay an early leaf only to balance it with the
+# tree (clock_balance.tcl), and a register that is moved on launches ahead
+# of its leaf, which the hold repair that follows pays for. In R51 the
+# fabric reset synchronizer's first stage missed hold by 27.5 ps at FF in
+# shift and capture (ahb_hresetn, timed against sclk4) behind seven trims,
+# while the bound of its functional crossing (set_max_delay 2193 from the
+# pin, which counts the fabric tree's insertion at the reference register)
+# left 56 ps at SS. At FF a BUFx2 trim takes about 10 ps and the leaf's
+# BUFx4 about 15 ps.
+proc eco_early_clock { pin_name need_ps { trim_ps 10.0 } { leaf_ps 15.0 } } {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
+  set clock_iterm [$inst findITerm CLK]
+  if { ![[$inst getMaster] isSequential] || $clock_iterm == "NULL" || [$clock_iterm getNet] == "NULL" } {
+    puts "ECO early clock: $pin_name is not on a register clock pin, left for review"
+    return 0
+  }
+  set leaf [clock_trim_driver [$clock_iterm getNet]]
+  if { $leaf == "NULL" || [$leaf findITerm A] == "NULL" || ![clock_trim_is_tree_cell [$leaf getMaster]]
+       || [string match ICG* [[$leaf getMaster] getName]] } {
+    puts "ECO early clock: [$inst getName] has no leaf buffer, left for review"
+    return 0
+  }
+  # The leaf buffer's input net, then each trim's input net, nearest first
+  set nets [list [[$leaf findITerm A] getNet]]
+  while { 1 } {
+    set driver [clock_trim_driver [lindex $nets end]]
+    if { $driver == "NULL" || ![string match clock_trim_*_delay_* [$driver getName]] } {
+      break
+    }
+    lappend nets [[$driver findITerm A] getNet]
+  }
+  set skipped [expr { int(ceil(max(0.0, $need_ps - $leaf_ps) / $trim_ps)) }]
+  if { $skipped > [llength $nets] - 1 } {
+    puts [format "ECO early clock: %s needs %.1f ps, its leaf has %d trims, left for review" \
+      [$inst getName] $need_ps [expr { [llength $nets] - 1 }]]
+    return 0
+  }
+  set target [lindex $nets $skipped]
+  $clock_iterm disconnect
+  $clock_iterm connect $target
+  set line [format "ECO early clock: %s moved to %s, past its leaf %s and %d of %d trims, for %.1f ps" \
+    [$inst getName] [$target getName] [$leaf getName] $skipped [expr { [llength $nets] - 1 }] $need_ps]
+  puts $line
+  lappend ::summary $line
+  return 1
 }
 
 # Partition clock pins placed on the extracted parasitics so that each

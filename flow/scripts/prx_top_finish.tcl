@@ -311,6 +311,20 @@ for { set pass 1 } { $pass <= $::env(FINISH_PASSES) } { incr pass } {
   }
   check_placement -verbose
   log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_finish.rpt
+  # With FINISH_FULL_REROUTE every signal net loses its wires and is routed
+  # again on its guides, as in the ECO: on R51's ECO result the router,
+  # given the changed nets alone, stopped twice on DRT-1231 and still had
+  # 1,189 violations after 66 minutes, where the ECO's full reroute of the
+  # same database had ended clean in 33
+  if { [env_var_exists_and_non_empty FINISH_FULL_REROUTE] && $::env(FINISH_FULL_REROUTE) } {
+    set rerouted {}
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
+        lappend rerouted [$net getName]
+      }
+    }
+    finish_note "Pass $pass: every signal net routed again ([llength $rerouted] nets)"
+  }
   # A moved cell can leave an untouched neighbour's pin without access
   # (DRT-1231), as in the ECO; that pin's net joins the rerouted ones
   for { set attempt 1 } { 1 } { incr attempt } {
@@ -342,13 +356,39 @@ for { set pass 1 } { $pass <= $::env(FINISH_PASSES) } { incr pass } {
       finish_note "Pass $pass: pin $pin without access point, its net routed again"
     }
   }
-  set violations 0
-  set stream [open $::env(REPORTS_DIR)/6_finish_route_drc.rpt]
-  foreach line [split [read $stream] "\n"] {
-    if { [string match "violation type:*" [string trim $line]] } { incr violations }
+  # Violations that the router leaves: the nets that the report names lose
+  # their wires and are routed again, twice at most, as in the ECO
+  for { set retry 0 } { 1 } { incr retry } {
+    set violations 0
+    set names {}
+    set stream [open $::env(REPORTS_DIR)/6_finish_route_drc.rpt]
+    foreach line [split [read $stream] "\n"] {
+      if { [string match "violation type:*" [string trim $line]] } { incr violations }
+      if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+          if { $name ni {VDD VSS} && $name ni $names } { lappend names $name }
+        }
+      }
+    }
+    close $stream
+    finish_note "Pass $pass: router violations $violations"
+    if { $violations == 0 || $retry == 2 } {
+      break
+    }
+    finish_note "Pass $pass: [llength $names] nets of the violations routed again"
+    foreach name $names {
+      set net [$block findNet $name]
+      if { $net != "NULL" && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    if { [catch { detailed_route {*}$route_args } message] } {
+      error "finish pass $pass: detailed routing of the violations' nets failed: $message"
+    }
   }
-  close $stream
-  finish_note "Pass $pass: router violations $violations"
+  if { $violations > 0 } {
+    error "finish pass $pass: detailed routing left $violations violations"
+  }
   if { ![design_is_routed] } {
     error "finish pass $pass left unrouted nets"
   }
