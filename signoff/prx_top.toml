@@ -111,10 +111,10 @@ reason = "in scan test both reset pins reach the registers directly, and the tes
 
 [[crossing]]
 scheme = "other"
-from   = ["u_regs.core_wdata[23]"]
-to     = ["u_part2.scan_in"]
+from   = ["u_regs.*"]
+to     = ["u_part*.scan_in"]
 modes  = ["func", "mbist"]
-reason = "the top chain segment into u_part2 ends on u_regs.core_wdata[23], an hclk register, whose output drives that partition's scan_in pin, which reaches only the SI of that partition's first scan flip-flop; scan_en is low in functional and mbist modes, so SE is low and SI is not taken"
+reason = "a top chain segment, whose flip-flops are stitched in groups of one clock net, can end on a register of u_regs, the hclk domain, whose output then drives a partition's scan_in pin; that pin reaches only the SI of the partition's first scan flip-flop, and scan_en is low in functional and mbist modes, so SE is low and SI is not taken"
 
 # Scan
 [[inserted]]
