@@ -110,7 +110,9 @@ proc eco_test_hold_buffers { round endpoints margin { cell BUFx2_ASAP7_75t_R } {
     eco_read_spef $::spef_file
     repair_timing_helper -hold
   }
-  return [expr { $count + $early }]
+  # The count is of delay cells alone, which the log line that reports it
+  # gives to the hold-cell share (scripts/cell_share.py)
+  return $count
 }
 
 # The input pin of the buffer that drives an output port, or ""
