@@ -530,8 +530,19 @@ and 67.9 ps at SS on R50's worst leaf, read as run R51 records), and 57 ps is si
 TT less 5%. A signal load within 5% of the 320 ps limit gets a stronger
 driver, or a repeater half way to it where the driver switches in under
 half the load's slew. Since the sized leaves move their registers' clocks,
-hold is then repaired again to the ECO's 15 ps, and the stage routes only
-the nets that changed.
+hold is then repaired again to the ECO's 15 ps, and the stage routes every
+signal net again on its guides, as the ECO does, since a route of the
+changed nets alone did not converge on R51's ECO result.
+
+The ECO also judges hold in shift and capture, in a session of its own for
+each mode and corner, and puts delay cells ahead of each register input or
+output port that misses, where the functional setup slack pays for them;
+a port's cells go ahead of its port buffer. A register input whose
+functional bound leaves no room, such as the fabric reset synchronizer's
+first stage (its crossing bound counts the fabric tree's insertion),
+takes an earlier clock instead: its clock pin moves up its leaf's chain of
+trim buffers by as many trims as the miss needs, and hold is repaired again
+for the paths that the register launches.
 
 The core skew limit of 100 ps holds over both levels, so it is shared. A
 partition's registers may spread over at most 45 ps at SS with extracted
