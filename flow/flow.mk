@@ -77,7 +77,7 @@ FLOW_CHECK_ARGS_prx_top    = --block $(FLOW_PART_RESULT)/6_final.odb
 # Scripts that a level's own global-route and ECO steps source, and those of
 # its ECO alone
 FLOW_LEVEL_INPUTS_prx_top  = $(FLOW_SCRIPTS)/clock_gated.tcl
-FLOW_ECO_INPUTS_prx_top    = $(FLOW_SCRIPTS)/prx_top_finish.tcl
+FLOW_ECO_INPUTS_prx_top    = $(FLOW_SCRIPTS)/prx_top_finish.tcl $(FLOW_SCRIPTS)/prx_top_hold.tcl
 
 # ============================================================================
 # Stages of one level
@@ -310,7 +310,7 @@ FLOW_ECO_ARGS_prx_top = ECO_LEVEL_TCL=prx_top_eco.tcl ECO_ROUNDS=1 ECO_PART_CLOC
                         ECO_SLEW_LIMIT='320 12' ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_L \
                         ECO_SETUP_MARGIN=35 \
                         FINISH_GATED_SLEW=$(FLOW_FINISH_GATED_SLEW) FINISH_SLEW_LIMIT='320 5' FINISH_PASSES=1 \
-                        FINISH_FULL_REROUTE=1
+                        FINISH_FULL_REROUTE=1 HOLD_STEP_MARGIN=3
 
 # The top's routed ECO result is judged again on its own extraction and
 # mended in place (prx_top_finish.tcl): gated clock leaves to 57 ps at SS,
@@ -323,6 +323,12 @@ FLOW_ECO_ARGS_prx_top = ECO_LEVEL_TCL=prx_top_eco.tcl ECO_ROUNDS=1 ECO_PART_CLOC
 # 66 minutes at 8 threads on R51's, where it was stopped.
 FLOW_FINISH_GATED_SLEW ?= 57
 FLOW_ECO_FINISH_prx_top = $(FLOW_SCRIPTS)/prx_top_finish.tcl
+
+# Its full reroute moves hold once more, so a last step judges hold in the
+# test modes on the routed wires, a session for each mode and corner, puts
+# a delay cell ahead of each endpoint under 3 ps and routes only those nets
+# (prx_top_hold.tcl)
+FLOW_ECO_HOLD_prx_top = $(FLOW_SCRIPTS)/prx_top_hold.tcl
 
 # $(1) level, $(2) ORFS command, $(3) base results folder, $(4) ECO results folder
 define flow_level_eco
@@ -337,6 +343,8 @@ $(4)/6_final.odb $(4)/6_final.gds &: $(3)/6_final.odb $(FLOW_STAMPS)/$(1)-eco.sh
 	  $(FLOW_ECO_ARGS_$(1)) RUN_LOG_NAME_STEM=6_0_eco run
 	$(if $(FLOW_ECO_FINISH_$(1)),$(2) FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_ECO_FINISH_$(1)) \
 	  $(FLOW_ECO_ARGS_$(1)) RUN_LOG_NAME_STEM=6_0_finish run)
+	$(if $(FLOW_ECO_HOLD_$(1)),$(2) FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_ECO_HOLD_$(1)) \
+	  $(FLOW_ECO_ARGS_$(1)) RUN_LOG_NAME_STEM=6_0_hold run)
 	$(2) FLOW_VARIANT=eco do-6_report do-gds
 
 $(FLOW_BUILD)/$(1)/eco/final_report.txt: $(4)/6_final.odb $(FLOW_STAMPS)/$(1)-final-report.sha1
