@@ -58,6 +58,15 @@ proc hold_write_report { } {
   close $stream
 }
 
+# Cells before the step, so that only the new ones are legalized. The
+# fillers go first: removed once the parasitics are read, they leave them
+# inconsistent, and timing stops with EST-0104.
+remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
 # Repair needs global-route estimates for the nets it changes, made before
 # the extraction is read (EST-0104), as in the ECO
 file mkdir $::env(OBJECTS_DIR)
@@ -72,17 +81,62 @@ if { [llength $endpoints] == 0 } {
   exit
 }
 
-# Cells before the step, so that only the new ones are legalized
-remove_fillers
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
 # The new nets are made once incremental routing watches the database, so
 # that they get guides
+# Delay cells as in the ECO's test-mode step (eco_test_hold_buffers), made
+# in the database: insert_buffer crashed in this session (SIGFPE in the
+# detailed placer's legalCellPos, which no placement had set up). Each
+# goes on the endpoint's cell, and the legalization below places it.
+set worst [dict create]
+foreach item $endpoints {
+  lassign $item pin_name slack scene
+  if { ![dict exists $worst $pin_name] || $slack < [dict get $worst $pin_name] } {
+    dict set worst $pin_name $slack
+  }
+}
+set plan {}
+dict for {pin_name slack} $worst {
+  set pin [get_pins -quiet $pin_name]
+  if { $pin == "" } {
+    set pin [eco_port_buffer_input $pin_name]
+  }
+  if { $pin == "" } {
+    hold_note "Round $round: $pin_name is neither a cell pin nor an output port behind a buffer, left for review"
+    continue
+  }
+  set count [expr { int(ceil(($::env(HOLD_STEP_MARGIN) - $slack) / 12.0)) }]
+  set setup [get_property $pin slack_max]
+  if { $setup < $count * 35.0 + $::env(SETUP_SLACK_MARGIN) } {
+    hold_note [format "Round %d: %s needs %d buffers, functional setup slack %.1f ps too small, left for review" \
+      $round $pin_name $count $setup]
+    continue
+  }
+  lappend plan [sta::sta_to_db_pin $pin] $pin_name $slack $count
+}
+
 log_cmd global_route -start_incremental
-set buffers [eco_test_hold_buffers $round $endpoints $::env(HOLD_STEP_MARGIN)]
+set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set buffers 0
+foreach {iterm pin_name slack count} $plan {
+  set inst [$iterm getInst]
+  for { set index 0 } { $index < $count } { incr index } {
+    set name eco_test_hold_${round}_$buffers
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $master $name]
+    set delayed [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    $iterm connect $delayed
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    foreach supply {VDD VSS} {
+      [$buffer findITerm $supply] connect [$block findNet $supply]
+    }
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    incr buffers
+  }
+  hold_note [format "ECO test hold: %s at %.1f ps, %d delay buffers" $pin_name $slack $count]
+}
 hold_note "Round $round test-mode hold buffers $buffers"
 
 set held {}
