@@ -68,6 +68,8 @@ R49    prx_top    3, 21d4628    ECO, one round         +25.8      0           +3
 R50    prx_part   3, 4082ae4    ECO, sign-off run      +0.4       0           +7.8    0         0      76,175    ``r50_views_without_loads_top_layout.rst``
 R50    prx_top    3, 4082ae4    ECO, one round         +19.0      0           +2.8    0         0      53,045    ``r50_views_without_loads_top_layout.rst``
 R51    prx_top    3, 8a31505    ECO, one round         +8.5       0           -22.4   0         0      51,486    ``r51_top_weight_shift_layout.rst``
+R52    prx_part   3, 30d98f8    sign-off run           +0.4       0           +7.8    0         0      76,175    ``r52_top_relayout_test_hold.rst``
+R52    prx_top    3, cab3cf6    ECO, hold step         +16.0      0           +3.1    0         0      47,099    ``r52_top_relayout_test_hold.rst``
 =====  =========  ============  =====================  =========  ==========  ======  ========  =====  ========  ==========================================
 
 R03 and R04 ran on the working sources before the first commit of the

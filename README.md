@@ -86,7 +86,9 @@ partitions' read data in registers with nothing in front (flat timing of
 R30), the weight solve's arithmetic (design specification, section
 3.3, R48), and the egress read tree and next output word kept as nets, so
 that synthesis keeps the output register's enable at the register (R49;
-proved equivalent to the RTL before it).
+proved equivalent to the RTL before it), the weight shift of step 6 (R51),
+and the weight shift's length register kept in its binary encoding, which
+synthesis had re-encoded one-hot (R52).
 
 Closed: the specification and interface, the bit-accurate reference model,
 the whole RTL at full size, the self-checking testbench with its twelve
@@ -98,18 +100,19 @@ rebuilt from a clean clone, closed by its ECO variant and signed off
 crossings, equivalence and the gate-level runs (R42), synthesis that keeps
 the RTL's register names, the hand-off views and their read-back (`make
 handoff`), the netlist simulations and drop maps on the release databases,
-the chain map, and CI with mutants, coverage and the block's outline
-check.
+the chain map, CI with mutants, coverage and the block's outline
+check, and on the main line both levels signed off with the project's flat
+checks and netlist simulations (R52).
 
-Open, each with its figure in `signoff/pending`: on the main line, the
-top's ECO stopping on its verdict, hold in shift and capture on the fabric
-reset's synchronizer and output hold on `scan_clk_out`, the top's slew on
-one ECO buffer's input (436.7 ps against 320 ps) and its clock-pin slew at
-TT on 11 register pins (88.4 ps against 60 ps), and the register comparison
-of the weight shift's registers, from R51's sign-off run; flat hold in
-shift and capture on the same two endpoints; the partition's sign-off run,
-which predates the solver change that its design file lists; the size
-against the estimate; one equivalent mutant.
+Open, each with its figure in `signoff/pending`: the SRAM
+clocks' early target, the size against the estimate, and one equivalent
+mutant. Also open: the tree builder places the egress FIFO's gated leaf
+drivers up to 42 um from their registers (70 of 256 more than 10 um away
+on R52's base), which the last stage mends after routing by moving those
+over the slew margin; the top's hold step was run by hand on R52, since it
+was written after the ECO and last stage had run under `make`; `make
+signoff` has not been run whole on the main line, and the hand-off views
+and drop maps have not been made again since release 1.0.
 
 ## After release 1.0
 
@@ -129,30 +132,27 @@ hold +7.8 ps at FF and the worst slew 308.7 ps against 320 ps (R47,
 timing alone and do not judge slew after the reroute; the sign-off run
 judged it.
 
-The top is laid out on the main line's RTL (R51,
-`runs/r51_top_weight_shift_layout.rst`, picture
-`runs/r51_prx_top_route.png`), over the partition views of R50, which
-leave the SDC's output loads out. Its scan chains keep the flip-flops of
-one clock net together, which cut the clock tree's hold buffers from
-7,096 to 5,786. The top's ECO met setup (+8.5 ps at SS) in one round but
-stopped on its own verdict: one test-mode hold endpoint, the fabric
-reset's synchronizer, ended 0.8 ps worse than the base (-22.4 ps at FF),
-so `make` stops at the ECO. The last stage that judges the routed ECO
-result (`flow/scripts/prx_top_finish.tcl`) did not finish its detailed
-route and was stopped, and the rest was run by hand from the ECO's
-database. Its sign-off run gave `SIGNOFF FAIL prx_top (not signed off):
-17 passed`; bench, coverage, mutants and gate-level runs failed there only
-because the run read vectors written before the bench's fifth slot; with
-the vectors written again, bench 17 of 17 and the gate-level runs 24 of 24
-pass. Slack missed hold in shift and capture on that endpoint (-27.5 ps
-at FF) and output hold on `scan_clk_out` (-12.9 ps at SS); slew is over on one split buffer's
-input (436.7 ps) and clock-pin slew on 11 pins (88.4 ps at TT); and the
-register comparison with the RTL finds 14 registers of the weight shift
-whose encoding synthesis changed. Routing has no violation. The project's
-flat checks now meet the clock balance over both levels (77.0 ps at SS),
-the top's shift group (77.0 ps) and the hold-cell share (7.62%), and miss
-hold in shift and capture on the same two endpoints. The partition's
-layout and sign-off run of R50 stand, since its RTL did not change.
+Both levels are signed off on the main line's RTL (R52,
+`runs/r52_top_relayout_test_hold.rst`, picture
+`runs/r52_prx_top_route.png`). The partition's layout of R50 stands, since
+its RTL did not change, and its sign-off run on the present RTL gave
+`SIGNOFF PASS prx_part: 28 passed`. The top was laid out again from
+synthesis, over the partition views of R50, which leave the SDC's output
+loads out: `make prx_top-eco` ran its ECO, which met setup (+20.9 ps at SS)
+and hold in one round, and its last stage, which moved 27 gated clock
+drivers to their registers and routed every net again. The top's scan
+chains keep the flip-flops of one clock net together, which cut the clock
+tree's hold buffers to 4,548. The ECO's test-mode step also puts delay
+ahead of an output port's buffer (`scan_clk_out`) and gives a register an
+earlier clock where its functional bound cannot pay for delay (the fabric
+reset synchronizer's first stage). A last test-mode hold step
+(`flow/scripts/prx_top_hold.tcl`) then put delay cells at three scan hops
+and routed their nets alone; it was written after the first sign-off run of
+R52 had found one hop at -0.8 ps at FF, and run by hand on the last stage's
+result. The top's sign-off run on that result gave `SIGNOFF PASS prx_top:
+29 passed`, with setup +16.0 ps at SS and hold +3.1 ps at FF, and the
+project's flat checks over both levels pass: timing in all four modes, the
+clock balance (76.4 ps at SS) and the shift groups (group 4 68.6 ps).
 
 The weight solve on the main line differs from release 1.0. A is loaded
 with four LSBs of C, b is shifted by 5 bits, f, s and u are wider, and the
@@ -178,18 +178,18 @@ release 1.0's table above. Each names its run.
 
 | Target | Limit | Main line | Run |
 |---|---|---|---|
-| Function against the reference model | every result | top bench 17 of 17 and gate-level runs 24 of 24 (R51, `--only lock,design,bench,gatesim`); partition bench 15 of 15 and gate-level runs 24 of 24 (R50) | R51 and R50 sign-off runs |
-| Mutants, coverage | 85% of 30, 70% of 20; 90% lines and branches | top 30 of 30 and 20 of 20, lines 99.26%, branches 98.05% | CI on commit b37601f (`make function`) |
-| Core clock 943 ps, partition | met at SS, hold met at FF | setup +0.4 ps at SS, hold +7.8 ps at FF, in all four modes | R50, partition sign-off run |
-| Core clock 943 ps, top | met at SS, hold met at FF | setup +8.5 ps at SS; hold met in func and mbist; in shift and capture hold -27.5 ps at FF on the fabric reset synchronizer and output hold -12.9 ps at SS on `scan_clk_out` (missed) | R51, top sign-off run |
-| Slew and clock-pin slew, top | Liberty limit, 60 ps at TT | slew 436.7 ps on eco_slew_buffer_1_0/A (missed); clock-pin slew 88.4 ps at TT on 11 pins (missed) | R51, top sign-off run |
-| Hold buffers | under 10% of cell area | 4.11% (partition, 5,744 cells, R50), 7.62% (top, 7,063 cells, 4 of them the ECO's test-mode delay cells, R51) | `scripts/cell_share.py` |
-| SLVT share | at most 35% of cells | 27.71% (partition, R50), 9.19% (top, R51) | `scripts/cell_share.py` |
-| Scan shift and memory BIST on netlists | pass on the final netlists | all 16 chains with the stagger, the BIST run and the BIST run with a stuck bit pass | `scripts/netlist_sim.py all`, R51 |
-| Size | about 128,000 instances | 313,199 cells after synthesis, the partition's 69,077 four times and the top's 36,891 with the weight shift (missed) | R48 and R51 sign-off runs |
-| Flat timing, clock balance, shift-group skew | met; under 100 ps; under 80 ps | setup +5.1 ps at SS, hold +6.6 ps at SS and +7.3 ps at FF in func and mbist; hold -12.9 ps at SS and -27.3 ps at FF in shift and capture on the two endpoints above (missed); clk over both levels 77.0 ps at SS, 72.3 ps at FF; shift groups 0 to 3 31.5 ps, group 4 77.0 ps at SS | `scripts/flat_checks.py`, R51 |
-| Static drop, top | 2.0% at 1.0 times power | 1.329% | R51, top sign-off run |
-| DRC and LVS, top | clean | no marker on 327 of 1,634 windows; no routing violation; LVS 7 of 7 | R51, top sign-off run |
+| Function against the reference model | every result | top bench 17 of 17 and gate-level runs 24 of 24; partition bench 15 of 15 and gate-level runs 24 of 24 | R52, both sign-off runs |
+| Mutants, coverage | 85% of 30, 70% of 20; 90% lines and branches | top 30 of 30 and 20 of 20, lines 99.26%, branches 98.05%; partition 29 of 30 and 20 of 20, lines 100%, branches 97.04% | R52, both sign-off runs |
+| Core clock 943 ps, partition | met at SS, hold met at FF | setup +0.4 ps at SS, hold +7.8 ps at FF, in all four modes | R52, partition sign-off run |
+| Core clock 943 ps, top | met at SS, hold met at FF | setup +16.0 ps at SS; hold +9.2 ps at FF in func and mbist and +3.1 ps at FF in shift and capture; output hold on `scan_clk_out` +65.6 ps at SS | R52, top sign-off run |
+| Slew and clock-pin slew, top | Liberty limit, 60 ps at TT | slew 297.3 ps at SS (place9916/A); clock-pin slew 50.4 ps at TT | R52, top sign-off run |
+| Hold buffers | under 10% of cell area | 4.11% (partition, 5,744 cells), 6.69% (top, 5,928 cells, 14 of them the test-mode delay cells) | `scripts/cell_share.py`, R52 |
+| SLVT share | at most 35% of cells | 27.71% (partition), 11.86% (top) | `scripts/cell_share.py`, R52 |
+| Scan shift and memory BIST on netlists | pass on the final netlists | all 16 chains with the stagger, the BIST run and the BIST run with a stuck bit pass | `scripts/netlist_sim.py all`, R52 |
+| Size | about 128,000 instances | 313,150 cells after synthesis, the partition's 69,077 four times and the top's 36,842 (missed) | R52, both sign-off runs |
+| Flat timing, clock balance, shift-group skew | met; under 100 ps; under 80 ps | setup +4.9 ps at SS; hold +18.9 ps at SS and +5.7 ps at FF in func and mbist, +5.0 ps at SS and +3.1 ps at FF in shift and capture; clk over both levels 76.4 ps at SS, 57.7 ps at FF; shift groups 0 to 3 31.6 ps, group 4 68.6 ps at SS | `scripts/flat_checks.py`, R52 |
+| Static drop | 0.4% partition, 2.0% top, at 1.0 times power | partition 0.221% VDD, 0.216% VSS; top 1.327% VDD, 1.299% VSS | R52, both sign-off runs |
+| DRC and LVS | clean | both levels pass the deck on the command's sample of windows (partition 73 of 361, top 327 of 1,634) and LVS (7 of 7); no routing violation | R52, both sign-off runs |
 
 The rows of release 1.0's table that are not repeated here have not been
 measured again on the main line. Figures that pass through an SRAM rest
