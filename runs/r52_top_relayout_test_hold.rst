@@ -223,6 +223,16 @@ sign-off runs' parasitics, both PASS::
 chain and both BIST runs. A first run on the last stage's netlist, before
 the hold step added its three cells, had also passed (664 s).
 
+``scripts/bump_sources.py --check`` on the top's database: PASS. The drop
+scripts of ``make ir``, run by hand in its order (partition first, 4
+threads each), on both levels' ECO databases, at 1.25 times power::
+
+  prx_part shift    0.032% VDD  0.043% VSS    stagger 0.128% VDD  0.175% VSS   limit 0.50%  PASS
+  prx_top  shift    0.240% VDD  0.267% VSS    stagger 0.562% VDD  0.549% VSS   limit 2.50%  PASS
+
+and the functional maps of both levels (not judged). Two maps are kept:
+``runs/ir_r52_part_stagger_VSS.png`` and ``runs/ir_r52_top_stagger_VDD.png``.
+
 The following table sets R52 against R51 on the top.
 
 =============================  ==================  ==================
@@ -243,8 +253,8 @@ rtl registers                  14 differ           all matched
 9 Not run
 =========
 
-``make signoff`` as a whole, the hand-off views, ``make ir`` (the drop
-maps in shift and the stagger slot) and the chain map on these databases.
+``make signoff`` as a whole, the hand-off views and the chain map on these
+databases.
 The hold step has not yet run under ``make``; its stamp was written for
 the result it gave by hand.
 

@@ -112,7 +112,7 @@ on R52's base), which the last stage mends after routing by moving those
 over the slew margin; the top's hold step was run by hand on R52, since it
 was written after the ECO and last stage had run under `make`; `make
 signoff` has not been run whole on the main line, and the hand-off views
-and drop maps have not been made again since release 1.0.
+have not been made again since release 1.0.
 
 ## After release 1.0
 
@@ -189,6 +189,7 @@ release 1.0's table above. Each names its run.
 | Size | about 128,000 instances | 313,150 cells after synthesis, the partition's 69,077 four times and the top's 36,842 (missed) | R52, both sign-off runs |
 | Flat timing, clock balance, shift-group skew | met; under 100 ps; under 80 ps | setup +4.9 ps at SS; hold +18.9 ps at SS and +5.7 ps at FF in func and mbist, +5.0 ps at SS and +3.1 ps at FF in shift and capture; clk over both levels 76.4 ps at SS, 57.7 ps at FF; shift groups 0 to 3 31.6 ps, group 4 68.6 ps at SS | `scripts/flat_checks.py`, R52 |
 | Static drop | 0.4% partition, 2.0% top, at 1.0 times power | partition 0.221% VDD, 0.216% VSS; top 1.327% VDD, 1.299% VSS | R52, both sign-off runs |
+| Static drop in shift and in the stagger slot | 3% shared, 0.5% partition and 2.5% top | partition 0.043% in shift and 0.175% in the stagger slot; top 0.267% and 0.562% (worst rail each); maps `runs/ir_r52_part_stagger_VSS.png`, `runs/ir_r52_top_stagger_VDD.png` | `scripts/ir_shift.tcl`, R52 |
 | DRC and LVS | clean | both levels pass the deck on the command's sample of windows (partition 73 of 361, top 327 of 1,634) and LVS (7 of 7); no routing violation | R52, both sign-off runs |
 
 The rows of release 1.0's table that are not repeated here have not been
