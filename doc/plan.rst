@@ -544,7 +544,7 @@ takes an earlier clock instead: its clock pin moves up its leaf's chain of
 trim buffers by as many trims as the miss needs, and hold is repaired again
 for the paths that the register launches. Since the last stage's reroute
 moves hold once more, a last step judges the test modes again on the routed
-wires, in the same sessions, puts a delay cell ahead of each endpoint under
+wires, in the same sessions, puts delay cells ahead of each endpoint under
 3 ps and routes only those nets.
 
 The core skew limit of 100 ps holds over both levels, so it is shared. A

@@ -326,7 +326,8 @@ FLOW_ECO_FINISH_prx_top = $(FLOW_SCRIPTS)/prx_top_finish.tcl
 
 # Its full reroute moves hold once more, so a last step judges hold in the
 # test modes on the routed wires, a session for each mode and corner, puts
-# a delay cell ahead of each endpoint under 3 ps and routes only those nets
+# delay cells ahead of each endpoint under 3 ps (a BUFx2, about 12 ps at FF,
+# for each 12 ps short of it) and routes only those nets
 # (prx_top_hold.tcl)
 FLOW_ECO_HOLD_prx_top = $(FLOW_SCRIPTS)/prx_top_hold.tcl
 

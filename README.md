@@ -141,8 +141,8 @@ synthesis, over the partition views of R50, which leave the SDC's output
 loads out: `make prx_top-eco` ran its ECO, which met setup (+20.9 ps at SS)
 and hold in one round, and its last stage, which moved 27 gated clock
 drivers to their registers and routed every net again. The top's scan
-chains keep the flip-flops of one clock net together, which cut the clock
-tree's hold buffers to 4,548. The ECO's test-mode step also puts delay
+chains keep the flip-flops of one clock net together; its clock tree
+inserted 4,548 hold buffers (R51, on another placement, 5,786). The ECO's test-mode step also puts delay
 ahead of an output port's buffer (`scan_clk_out`) and gives a register an
 earlier clock where its functional bound cannot pay for delay (the fabric
 reset synchronizer's first stage). A last test-mode hold step
