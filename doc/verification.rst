@@ -78,7 +78,9 @@ mbist           March C- on all 27 memories, pass; table contents kept in mbist 
 mbist_fault     March C- with a stuck bit in every 64x256 model (``+sram_stuck``)            BIST
 drain           PILOT, PILOT, DATA, DATA drained; then again; then five slots, each after    review 1,
                 an idle core reset, judged against the symbols sent (section 3.1)            section 3
-config          configuration changed mid-stream, applied from the next period               section 6
+config          configuration changed mid-stream, applied from the next period; weak         section 6,
+                pilots; a pulsed interferer near full scale on two antennas; then, after     section 3.1
+                an idle core reset, the full-scale slot (3.2 below)
 errors          a wrong kind bit and a wrong ``tlast``, seen in ``STATUS``                    section 2
 testmode        ``clk`` and ``hclk`` stopped, every register on the shift clocks: the        scan clocks,
                 period of ``scan_clk_out``, one PILOT period in capture, a user-table write   shift hold
@@ -163,6 +165,32 @@ interferer  70.77%            18.11%           28.15 dB
 unsmoothed  39.53%            22.18%           42.77 dB
 noisy       7.22%             4.29%            6.62 dB
 ==========  ================  ===============  =================
+
+3.2 Full-scale slot
+-------------------
+
+The LS estimate leaves the 16-bit range for one input alone (design
+specification, section 3.1): an antenna's element at (-32768, -32768) with
+sI = -1 gives +32768, in I when sQ = -1 and in Q when sQ = +1, and the
+result saturates to 32767. The last segment of the config run is a slot like
+those of section 3.1, with the averaging profile and ``COV_SHIFT`` 10, over a
+channel of 1.0 (32768 LSB) on every subband, real on antennas 0 and 2 and
+imaginary on 1 and 3, with noise of 1000 LSB rms per axis, clipped to the
+16-bit range as a front end at its rails would. About a quarter of the
+pilots with sI = -1 then land on (-32768, -32768) on each antenna. Its DATA
+period stops after the first two data symbols (4,896 elements). The
+generator prints the number of LS estimates at +32768 in each case: 307 in I
+and 321 in Q in the config case, none in any other.
+
+The slot is checked by the exact comparison alone. A saturation value other
+than 32767 moves the residuals of these pilots, and with them the
+covariances, the weights and the equalized results. With 32766 in place of
+32767 the reference model gives 3,892 of the slot's 4,896 data results
+differently, 2,610 with the change in I alone and 2,898 with it in Q alone,
+from the slot's first data element on. The model checks
+(``model/test_model.py``) repeat this on every run: the config case must
+reach the saturation at least 100 times on each axis, and a saturation value
+of 32766 on either axis alone must change at least 1,000 of its results.
 
 4 Other checks
 ==============

@@ -123,6 +123,8 @@ def unsmoothed_profile(taps):
 # ----------------------------------------------------------------------------
 FLAT_AMPLITUDE = 3000.0
 FLAT_GAIN = (0.4, 1.0)
+FULL_SCALE = 32768.0
+FULL_SCALE_NOISE = 1000.0
 
 def multipath(rng, delay, paths=6):
     delays = np.arange(paths) * 0.7 * delay
@@ -203,6 +205,18 @@ class FlatChannel:
         y_i = np.clip(np.round(y.real), -32768, 32767).astype(np.int64)
         y_q = np.clip(np.round(y.imag), -32768, 32767).astype(np.int64)
         return y_i, y_q
+
+
+def full_scale_channel(rng, noise=FULL_SCALE_NOISE):
+    """A flat channel of 1.0 (32768 LSB) on every subband, real on antennas 0
+    and 2 and imaginary on 1 and 3, clipped to the 16-bit range. A pilot
+    whose sI is -1 lands on the negative rail of both axes on about a quarter
+    of these antennas' elements: (-32768, -32768), the one input whose LS
+    estimate, +32768, leaves the 16-bit range. It does so in I with sign 3 on
+    antennas 0 and 2, and in Q with sign 1 on antennas 1 and 3."""
+    channel = FlatChannel(rng, noise)
+    channel.h = FULL_SCALE * np.array([1.0, 1.0j, 1.0, 1.0j])[:, None] * np.ones((1, pm.SUBBANDS))
+    return channel
 
 
 def pack_elements(y_i, y_q):
@@ -481,16 +495,18 @@ def case_mbist_fault(taps):
     return case_mbist(taps, "mbist_fault", BIST_FAIL_64X256)
 
 
-def flat_slot(case, key, name, coef, channel, cov_shift=COV_SHIFT):
+def flat_slot(case, key, name, coef, channel, cov_shift=COV_SHIFT, truncate=None):
     """After an idle core reset: profile 0, PILOT(0) of sector 0 over a flat
-    channel and its DATA(0) as a drain."""
+    channel and its DATA(0) as a drain, cut after truncate elements when
+    given. name, when not None, has the slot judged against the symbols
+    sent."""
     case.end_segment(END_IDLE)
     for addr, value in coefficient_writes(0, coef):
         case.write(addr, value)
     case.write(pm.REG_CFG_PROFILE, 0)
     case.write(pm.REG_CFG_SLOT, cfg_slot(cov_shift=cov_shift))
     case.pilot(key, 0, channel=channel)
-    case.data(key)
+    case.data(key, truncate=truncate)
     case.seg.judged = name
 
 
@@ -538,6 +554,12 @@ def case_config(taps):
     # interfered antennas 2 and 3 in range.
     case.pilot(2, 2, burst=(2, 3))
     case.data(2, truncate=2448)
+
+    # A full-scale channel whose clipped pilots take the LS estimate to its
+    # saturation in I and in Q (about 300 of each), and the first two data
+    # symbols
+    flat_slot(case, 3, None, averaging_profile(taps), full_scale_channel(case.rng),
+              truncate=2 * pm.SUBBANDS * pm.SUBCARRIERS)
     return case
 
 
@@ -698,6 +720,22 @@ def slot_figures(seg, results):
     return max(evm), float(np.mean(offset)), len(evm)
 
 
+def ls_out_of_range(seg):
+    """(I, Q): pilot LS estimates of a segment that leave the 16-bit range
+    before saturation, counted over antennas."""
+    counts = [0, 0]
+    truth = np.concatenate(seg.truth) if seg.truth else np.zeros(0, dtype=np.int64)
+    for word, tuser, t in zip(seg.tdata, seg.tuser, truth.tolist()):
+        if t >= 0:
+            continue
+        s_i = 1 - 2 * (tuser & 1)
+        s_q = 1 - 2 * ((tuser >> 1) & 1)
+        for y_i, y_q in pm.unpack_element(word):
+            counts[0] += pm.floor2(s_i * y_i + s_q * y_q) > 32767
+            counts[1] += pm.floor2(s_i * y_q - s_q * y_i) > 32767
+    return counts
+
+
 def summary(case, outcome):
     elements = sum(len(seg) for seg in case.segments)
     results = sum(len(out["results"]) for out in outcome)
@@ -714,6 +752,11 @@ def summary(case, outcome):
     trace = getattr(case, "model", None)
     trace = {} if trace is None else trace.trace
     saturated = ", ".join("%s %d" % item for item in sorted(trace.items())) or "none"
+    ls_i = ls_q = 0
+    for seg in case.segments:
+        i, q = ls_out_of_range(seg)
+        ls_i += i
+        ls_q += q
     judged = ""
     for seg, out in zip(case.segments, outcome):
         if seg.judged:
@@ -721,9 +764,10 @@ def summary(case, outcome):
             judged += "; %s: worst EVM %.2f%% over %d PRBs, SINR offset %+.2f dB" % (seg.judged, 100 * worst, prbs,
                                                                                       offset)
     return ("%-13s segments %d, elements %d, results %d, erased %d, sector-slots %d "
-            "(PILOT %d, DATA %d), symbol errors %d of %d (%.2e), STATUS %s, saturated PRBs: %s%s"
+            "(PILOT %d, DATA %d), symbol errors %d of %d (%.2e), STATUS %s, LS estimates at +32768: I %d, Q %d, "
+            "saturated PRBs: %s%s"
             % (case.name, len(case.segments), elements, results, erased, pilots, pilots, datas,
-               errors, symbols, ser, status, saturated, judged))
+               errors, symbols, ser, status, ls_i, ls_q, saturated, judged))
 
 
 def main(argv=None):

@@ -194,6 +194,63 @@ def test_ls_signs():
     assert pm.ls(y, 0)[3] == (-32768, 0)
 
 
+def test_ls_saturation():
+    y = [(-32768, -32768)] * 4
+    assert pm.ls(y, 3)[0] == (32767, 0)
+    assert pm.ls(y, 1)[0] == (0, 32767)
+
+
+def ls_saturating_at(value, axes):
+    """pm.ls with value in place of 32767 where the axes given (0: I, 1: Q)
+    leave the 16-bit range."""
+    def ls(y, sign):
+        s_i = 1 - 2 * (sign & 1)
+        s_q = 1 - 2 * ((sign >> 1) & 1)
+        out = []
+        for y_i, y_q in y:
+            pair = []
+            for axis, wide in enumerate((pm.floor2(s_i * y_i + s_q * y_q), pm.floor2(s_i * y_q - s_q * y_i))):
+                pair.append(value if axis in axes and wide > 32767 else pm.sat(wide, 16))
+            out.append(tuple(pair))
+        return out
+    return ls
+
+
+def results_of(case):
+    return [r for out in gv.run_case(case) for r in out["results"]]
+
+
+def check_ls_saturation_seen(build, value=32766):
+    """The case reaches the LS estimate's saturation in I and in Q, and
+    another saturation value (one lower by default) changes its results on
+    either axis alone."""
+    counts = [sum(axis) for axis in zip(*(gv.ls_out_of_range(seg) for seg in build(pm.TAPS).segments))]
+    assert min(counts) >= 100, counts
+    reference = results_of(build(pm.TAPS))
+    kept = pm.ls
+    try:
+        for axes in ((0,), (1,)):
+            pm.ls = ls_saturating_at(value, axes)
+            changed = sum(a != b for a, b in zip(reference, results_of(build(pm.TAPS))))
+            assert changed >= 1000, (axes, changed)
+    finally:
+        pm.ls = kept
+
+
+def test_config_reaches_ls_saturation():
+    check_ls_saturation_seen(gv.case_config)
+
+
+def test_ls_saturation_check_fails_on_bad_input():
+    # a case without the full-scale slot, and the saturation value unchanged
+    for build, value in ((gv.case_workload, 32766), (gv.case_config, 32767)):
+        try:
+            check_ls_saturation_seen(build, value)
+        except AssertionError:
+            continue
+        raise AssertionError("the check passes on %s with %d" % (build.__name__, value))
+
+
 def test_packers_round_trip():
     rng = random.Random(3)
     y = [(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768)) for _ in range(4)]
