@@ -70,6 +70,8 @@ R50    prx_top    3, 4082ae4    ECO, one round         +19.0      0           +2
 R51    prx_top    3, 8a31505    ECO, one round         +8.5       0           -22.4   0         0      51,486    ``r51_top_weight_shift_layout.rst``
 R52    prx_part   3, 30d98f8    sign-off run           +0.4       0           +7.8    0         0      76,175    ``r52_top_relayout_test_hold.rst``
 R52    prx_top    3, cab3cf6    ECO, hold step         +16.0      0           +3.1    0         0      47,099    ``r52_top_relayout_test_hold.rst``
+R53    prx_top    3, b97d240    RTL bench, mutants     n/a        n/a         n/a     n/a       n/a    n/a       ``r53_ls_saturation_slot.rst``
+R53    prx_part   3, b97d240    RTL bench, mutants     n/a        n/a         n/a     n/a       n/a    n/a       ``r53_ls_saturation_slot.rst``
 =====  =========  ============  =====================  =========  ==========  ======  ========  =====  ========  ==========================================
 
 R03 and R04 ran on the working sources before the first commit of the

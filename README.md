@@ -112,7 +112,8 @@ on R52's base), which the last stage mends after routing by moving those
 over the slew margin; the top's hold step was run by hand on R52, since it
 was written after the ECO and last stage had run under `make`; `make
 signoff` has not been run whole on the main line, and the hand-off views
-have not been made again since release 1.0.
+have not been made again since release 1.0; the config run's full-scale
+slot has not been run on the netlists (R53 ran the RTL alone).
 
 ## After release 1.0
 
@@ -173,13 +174,23 @@ was rebuilt on them from an empty build folder, and its ECO gave setup
 counts hold cells by the step that inserts them, the ECO's test-mode step
 included (R48, `runs/r48_solver_mend_partition_rebuild.rst`).
 
+The config run now ends with a full-scale slot (verification plan,
+section 3.2): a channel at full scale, clipped to the 16-bit range, whose
+pilots take the LS estimate to its one input out of range, +32768, in I
+and in Q, so that a wrong saturation value changes the equalized results.
+The slot came after R52: R52's sign-off runs, their gate-level runs
+included, ran the config run without it. With it, the top's bench,
+coverage and mutants pass at RTL, and with the LS estimate's saturation
+value one lower in the RTL the config run fails with 3,892 mismatching
+results (R53, `runs/r53_ls_saturation_slot.rst`).
+
 The following table gives the main line's figures where they differ from
 release 1.0's table above. Each names its run.
 
 | Target | Limit | Main line | Run |
 |---|---|---|---|
-| Function against the reference model | every result | top bench 17 of 17 and gate-level runs 24 of 24; partition bench 15 of 15 and gate-level runs 24 of 24 | R52, both sign-off runs |
-| Mutants, coverage | 85% of 30, 70% of 20; 90% lines and branches | top 30 of 30 and 20 of 20, lines 99.26%, branches 98.05%; partition 29 of 30 and 20 of 20, lines 100%, branches 97.04% | R52, both sign-off runs |
+| Function against the reference model | every result | top bench 17 of 17 and gate-level runs 24 of 24; partition bench 15 of 15 and gate-level runs 24 of 24; with the config run's full-scale slot, top bench 17 of 17 and partition bench 15 of 15 at RTL, gate-level runs not made | R52, both sign-off runs; R53 |
+| Mutants, coverage | 85% of 30, 70% of 20; 90% lines and branches | top 30 of 30 and 20 of 20, lines 99.26%, branches 98.05%; partition 29 of 30 and 20 of 20, lines 100%, branches 97.04% | R52, both sign-off runs; the same in R53 |
 | Core clock 943 ps, partition | met at SS, hold met at FF | setup +0.4 ps at SS, hold +7.8 ps at FF, in all four modes | R52, partition sign-off run |
 | Core clock 943 ps, top | met at SS, hold met at FF | setup +16.0 ps at SS; hold +9.2 ps at FF in func and mbist and +3.1 ps at FF in shift and capture; output hold on `scan_clk_out` +65.6 ps at SS | R52, top sign-off run |
 | Slew and clock-pin slew, top | Liberty limit, 60 ps at TT | slew 297.3 ps at SS (place9916/A); clock-pin slew 50.4 ps at TT | R52, top sign-off run |
