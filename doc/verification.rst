@@ -188,9 +188,10 @@ covariances, the weights and the equalized results. With 32766 in place of
 32767 the reference model gives 3,892 of the slot's 4,896 data results
 differently, 2,610 with the change in I alone and 2,898 with it in Q alone,
 from the slot's first data element on. The model checks
-(``model/test_model.py``) repeat this on every run: the config case must
-reach the saturation at least 100 times on each axis, and a saturation value
-of 32766 on either axis alone must change at least 1,000 of its results.
+(``model/test_model.py``, which ``make ci`` runs) hold the case to this: it
+must reach the saturation at least 100 times on each axis, and a saturation
+value of 32766 on either axis alone must change at least 1,000 of its
+results.
 
 4 Other checks
 ==============
