@@ -176,22 +176,25 @@ result saturates to 32767. The last segment of the config run is a slot like
 those of section 3.1, with the averaging profile and ``COV_SHIFT`` 10, over a
 channel of 1.0 (32768 LSB) on every subband, real on antennas 0 and 2 and
 imaginary on 1 and 3, with noise of 1000 LSB rms per axis, clipped to the
-16-bit range as a front end at its rails would. About a quarter of the
-pilots with sI = -1 then land on (-32768, -32768) on each antenna. Its DATA
-period stops after the first two data symbols (4,896 elements). The
-generator prints the number of LS estimates at +32768 in each case: 307 in I
-and 321 in Q in the config case, none in any other.
+16-bit range as a front end at its rails would. A pilot of sign 3 on
+antennas 0 and 2, or of sign 1 on antennas 1 and 3, is sent half an LSB
+beyond the negative rail of both axes, and the noise clips both in about a
+quarter of them to (-32768, -32768). Its DATA period stops after the first
+two data symbols (4,896 elements). The generator prints the number of LS
+estimates at +32768 in each case: 307 in I and 321 in Q in the config case,
+none in any other (run R53).
 
 The slot is checked by the exact comparison alone. A saturation value other
 than 32767 moves the residuals of these pilots, and with them the
-covariances, the weights and the equalized results. With 32766 in place of
-32767 the reference model gives 3,892 of the slot's 4,896 data results
-differently, 2,610 with the change in I alone and 2,898 with it in Q alone,
-from the slot's first data element on. The model checks
+covariances, the weights and the equalized results. The model checks
 (``model/test_model.py``, which ``make ci`` runs) hold the case to this: it
 must reach the saturation at least 100 times on each axis, and a saturation
-value of 32766 on either axis alone must change at least 1,000 of its
-results.
+value of 32766 on either axis alone, or on both, must change at least 1,000
+of its results. They print the counts: with 32766 in place of 32767 the reference
+model gives 3,892 of the slot's 4,896 data results differently, 2,610 with
+the change in I alone and 2,898 with it in Q alone (run R53). The RTL with
+that value fails the config run with the same 3,892 mismatches, from the
+slot's first data result on.
 
 4 Other checks
 ==============

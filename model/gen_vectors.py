@@ -209,11 +209,12 @@ class FlatChannel:
 
 def full_scale_channel(rng, noise=FULL_SCALE_NOISE):
     """A flat channel of 1.0 (32768 LSB) on every subband, real on antennas 0
-    and 2 and imaginary on 1 and 3, clipped to the 16-bit range. A pilot
-    whose sI is -1 lands on the negative rail of both axes on about a quarter
-    of these antennas' elements: (-32768, -32768), the one input whose LS
-    estimate, +32768, leaves the 16-bit range. It does so in I with sign 3 on
-    antennas 0 and 2, and in Q with sign 1 on antennas 1 and 3."""
+    and 2 and imaginary on 1 and 3, clipped to the 16-bit range. A pilot of
+    sign 3 on antennas 0 and 2, and one of sign 1 on antennas 1 and 3, is
+    sent to -32768 - 32768j, half an LSB beyond the negative rail of each
+    axis, so noise clips both axes in about a quarter of them: (-32768,
+    -32768) with sI = -1, the one input whose LS estimate, +32768, leaves
+    the 16-bit range, in I on antennas 0 and 2 and in Q on 1 and 3."""
     channel = FlatChannel(rng, noise)
     channel.h = FULL_SCALE * np.array([1.0, 1.0j, 1.0, 1.0j])[:, None] * np.ones((1, pm.SUBBANDS))
     return channel
@@ -721,18 +722,16 @@ def slot_figures(seg, results):
 
 
 def ls_out_of_range(seg):
-    """(I, Q): pilot LS estimates of a segment that leave the 16-bit range
-    before saturation, counted over antennas."""
+    """(I, Q): LS estimates of a segment's pilot elements, erased or not,
+    that leave the 16-bit range before saturation, counted over antennas."""
     counts = [0, 0]
     truth = np.concatenate(seg.truth) if seg.truth else np.zeros(0, dtype=np.int64)
     for word, tuser, t in zip(seg.tdata, seg.tuser, truth.tolist()):
         if t >= 0:
             continue
-        s_i = 1 - 2 * (tuser & 1)
-        s_q = 1 - 2 * ((tuser >> 1) & 1)
-        for y_i, y_q in pm.unpack_element(word):
-            counts[0] += pm.floor2(s_i * y_i + s_q * y_q) > 32767
-            counts[1] += pm.floor2(s_i * y_q - s_q * y_i) > 32767
+        for h_i, h_q in pm.ls_wide(pm.unpack_element(word), tuser & 3):
+            counts[0] += h_i > 32767
+            counts[1] += h_q > 32767
     return counts
 
 

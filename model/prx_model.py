@@ -138,12 +138,17 @@ def cmul(a, b):
 # ----------------------------------------------------------------------------
 # LS estimate
 # ----------------------------------------------------------------------------
-def ls(y, sign):
-    """y: four (I, Q); sign: tag bits, u0 in bit 0 (I), u1 in bit 1 (Q)."""
+def ls_wide(y, sign):
+    """The LS estimate before saturation. y: four (I, Q); sign: tag bits, u0
+    in bit 0 (I), u1 in bit 1 (Q)."""
     s_i = 1 - 2 * (sign & 1)
     s_q = 1 - 2 * ((sign >> 1) & 1)
-    return [(sat(floor2(s_i * yi + s_q * yq), 16), sat(floor2(s_i * yq - s_q * yi), 16))
-            for yi, yq in y]
+    return [(floor2(s_i * yi + s_q * yq), floor2(s_i * yq - s_q * yi)) for yi, yq in y]
+
+
+def ls(y, sign):
+    """y: four (I, Q); sign: tag bits, u0 in bit 0 (I), u1 in bit 1 (Q)."""
+    return [(sat(h_i, 16), sat(h_q, 16)) for h_i, h_q in ls_wide(y, sign)]
 
 
 # ----------------------------------------------------------------------------

@@ -204,15 +204,9 @@ def ls_saturating_at(value, axes):
     """pm.ls with value in place of 32767 where the axes given (0: I, 1: Q)
     leave the 16-bit range."""
     def ls(y, sign):
-        s_i = 1 - 2 * (sign & 1)
-        s_q = 1 - 2 * ((sign >> 1) & 1)
-        out = []
-        for y_i, y_q in y:
-            pair = []
-            for axis, wide in enumerate((pm.floor2(s_i * y_i + s_q * y_q), pm.floor2(s_i * y_q - s_q * y_i))):
-                pair.append(value if axis in axes and wide > 32767 else pm.sat(wide, 16))
-            out.append(tuple(pair))
-        return out
+        return [tuple(value if axis in axes and wide > 32767 else pm.sat(wide, 16)
+                      for axis, wide in enumerate(pair))
+                for pair in pm.ls_wide(y, sign)]
     return ls
 
 
@@ -223,15 +217,18 @@ def results_of(case):
 def check_ls_saturation_seen(build, value=32766):
     """The case reaches the LS estimate's saturation in I and in Q, and
     another saturation value (one lower by default) changes its results on
-    either axis alone."""
+    either axis alone. Prints the counts."""
     counts = [sum(axis) for axis in zip(*(gv.ls_out_of_range(seg) for seg in build(pm.TAPS).segments))]
+    print("     %s: LS estimates at +32768: I %d, Q %d" % (build.__name__, counts[0], counts[1]))
     assert min(counts) >= 100, counts
     reference = results_of(build(pm.TAPS))
     kept = pm.ls
     try:
-        for axes in ((0,), (1,)):
+        for axes, name in (((0,), "I"), ((1,), "Q"), ((0, 1), "I and Q")):
             pm.ls = ls_saturating_at(value, axes)
             changed = sum(a != b for a, b in zip(reference, results_of(build(pm.TAPS))))
+            print("     %s: saturation value %d in %s changes %d of %d results"
+                  % (build.__name__, value, name, changed, len(reference)))
             assert changed >= 1000, (axes, changed)
     finally:
         pm.ls = kept

@@ -13,11 +13,14 @@ commit b97d240, which is the RTL of R52. The build folder was empty at
 the start, so no netlist was at hand, and the gate-level runs were not
 made.
 
-1 Vectors
-=========
+1 Vectors and model checks
+==========================
 
-``make vectors``: the generator's line for the config case (other cases
-unchanged, and all of them print ``LS estimates at +32768: I 0, Q 0``).
+``make vectors`` on commit b97d240 wrote every case but config byte for
+byte as on commit 39ba39c (compared file by file); config's segment 0
+differs only in its counts file, which now ends it with an idle core reset.
+The generator prints the LS estimates at +32768 of each case: ``I 0, Q 0``
+for every case but config, whose line is
 
 .. code-block:: text
 
@@ -25,19 +28,29 @@ unchanged, and all of them print ``LS estimates at +32768: I 0, Q 0``).
                 symbol errors 1316 of 70992 (1.85e-02), STATUS 0/0, LS estimates at +32768: I 307, Q 321, ...
 
 The slot adds 7,344 elements to the config case (2,448 pilots and the first
-two data symbols) and no symbol error. On the reference model a saturation
-value of 32766 alters 3,892 of its 4,896 data results: 2,610 with the change
-in I alone and 2,898 with it in Q alone. The model checks
-(``model/test_model.py``, 15 passed) hold the case to at least 100
-saturations on each axis and 1,000 altered results on each, and fail, as
-they must, on the workload case and on an unchanged saturation value.
+two data symbols) and no symbol error (1,316 before and after). The model
+checks (``make model-test``, 15 passed) print what they judge since the
+review that followed commit 5a07516, which changed neither the vectors nor
+the checks' limits. The last three lines come from the check that must
+fail: on the workload case, and on config with the saturation value
+unchanged.
+
+.. code-block:: text
+
+  case_config: LS estimates at +32768: I 307, Q 321
+  case_config: saturation value 32766 in I changes 2610 of 80784 results
+  case_config: saturation value 32766 in Q changes 2898 of 80784 results
+  case_config: saturation value 32766 in I and Q changes 3892 of 80784 results
+  case_workload: LS estimates at +32768: I 0, Q 0
+  case_config: saturation value 32767 in I changes 0 of 80784 results
 
 2 Bench, coverage and mutants
 =============================
 
 ``make function`` (``signoff run signoff/prx_top.toml --only
-lock,design,bench,coverage,mutants -j 8``) and the same checks of the
-partition's configuration:
+lock,design,bench,coverage,mutants -j 8``) on the top, then the same
+checks of the partition's configuration (``signoff run
+signoff/prx_part.toml``, same options). Lines of the two logs:
 
 .. code-block:: text
 
@@ -45,20 +58,21 @@ partition's configuration:
   PASS  bench        17 of 17 items passed, 323 s
   PASS  coverage     3 of 3 items passed, 334 s
   PASS  mutants      2 of 2 items passed, 892 s
-        all: 30 of 30 caught (1 others proved equivalent); control: 20 of 20 caught
-        lines 99.261 %, branches 98.046 %
   prx_part
   PASS  bench        15 of 15 items passed, 382 s
   PASS  coverage     3 of 3 items passed, 486 s
   PASS  mutants      2 of 2 items passed, 949 s
-        all: 29 of 30 caught (3 others proved equivalent); control: 20 of 20 caught
-        lines 100 %, branches 97.044 %
-        survivor 1 (all): rtl/part/prx_pctrl.sv:358: u_pctrl.read_q stuck at 1
+          note: survivor 1 (all): rtl/part/prx_pctrl.sv:358: u_pctrl.read_q stuck at 1 in 'ls_we | read_q', ...
 
-The config run took 4.9 s of simulation (4.1 s before the slot), and the
-twelve runs 33.5 s together against the 40 s that the sign-off command
-allows them (``make bench``, -j 8). Coverage and the mutant counts are
-those of R52.
+Their reports give: top lines 99.261%, branches 98.046%, mutants 30 of 30
+(1 other proved equivalent) and 20 of 20; partition lines 100%, branches
+97.044%, mutants 29 of 30 (3 others proved equivalent) and 20 of 20. These
+equal R52's figures.
+
+The config run took 4.9 s of simulation, against 4.1 s in ``make bench``
+on commit 39ba39c, and the twelve runs 33.5 s together (32.7 s before)
+against the 40 s that the sign-off command allows them (``make bench``,
+-j 8).
 
 3 The fault
 ===========
